@@ -5,9 +5,10 @@ Two Murphi models check the ownership protocol of the L2 link and the store pipe
 writes its state. ``murphi/l2_link.m`` follows the messages between the block's entries and an L2 that
 owns the directory. ``murphi/store_pipeline.m`` steps the block one core clock edge at a time. Both are
 checked with rumur. ``make model`` generates each verifier, compiles it with ``gcc -O2 -mcx16``, runs it
-on two threads and keeps the C, the verifier and the log in ``build/model/``. A run passes only when
-rumur reports no error, which includes a cover that is never hit and a liveness property that fails.
-The target is not part of CI.
+on two threads and keeps the C, the verifier and the log in ``build/model/`` (``MODEL_THREADS`` and
+``MODEL_DIR`` change these). A run passes only when rumur reports no error, which includes a cover that is
+never hit and a liveness property that fails. The target is not part of CI. The figures below come from a
+run on one thread.
 
 .. list-table:: Results of ``make model``
    :header-rows: 1
@@ -16,35 +17,42 @@ The target is not part of CI.
      - size
      - states
      - rules fired
-     - time, 2 threads
+     - time, 1 thread
      - result
    * - ``l2_link``
-     - 2 entries, 2 lines, 2 credits, 2 fill beats per line
-     - 1,974,636
-     - 9,139,680
-     - 36 s
+     - 3 entries, 2 lines, 1 way, 2 credits, 2 fill beats per line
+     - 3,561,008
+     - 15,264,966
+     - 169 s
      - no error
    * - ``store_pipeline``
      - 4 entries, window 2, 2 lines of 2 chunks, one load pipe
      - 181,913
      - 3,065,789
-     - 114 s
+     - 240 s
      - no error
 
 The models take the rules of *Interface of l1d_store* as written, except for three that the checker
 refuted (see Findings). A constant at the top of each model brings a refuted rule back and reproduces
-its trace. As the specification states, a fill beat is accepted only into an empty fill register.
+its trace. Two more constants break a rule of the L2 (see Broken L2 rules). As the specification states,
+a fill beat is accepted only into an empty fill register.
 
 L2 link
 -------
 
-The model holds the entries with their ownership states, the block's credit, grant and generation
-state, the one-beat fill register, the data array's copy of each line, and an L2 with a directory
-entry per line. Requests wait in a queue, grants and snoops share one ordered channel, fill beats pass
-a valid/ready pair, and credits and acknowledgments come back as a count and a queue. No timing is
-modelled, so every order of arrival that the link allows is explored. Each beat of each line carries
-a flag that says whether that copy holds the line's latest data. Another core may write a line that
-the L2 holds, which makes every other copy stale.
+The model holds the entries with their ownership states and the way that their grant named, the block's
+credit, grant and generation state, the one-beat fill register, the data array by way and beat, and an
+L2 with a directory entry and a way for each line. Requests wait in a queue, grants and snoops share one
+ordered channel, fill beats pass a valid/ready pair, and credits and acknowledgments come back as a count
+and a queue. No timing is modelled, so every order of arrival that the link allows is explored. Each beat
+in the array and in the fill register carries its line and a flag that says whether it holds the line's
+latest data. Another core may write a line that the L2 holds, which makes every other copy stale.
+
+The data array has one way, so the L2 fills one line only after it has replaced the other. A line keeps
+its way until the L2 frees it. The L2 frees only a line whose snoop has been acknowledged since its last
+grant, and reads the line back at that acknowledgment. Three entries let two entries of one line request
+it while the third waits for the other line. A request for a line that the block owns gets a grant that
+names the line's way and carries no fill beats.
 
 A core reset can begin at any step and last any number of steps. It clears the entries and changes
 the generation. The credit and grant counts, the link and the fill register keep their state, snoops
@@ -52,8 +60,14 @@ are acknowledged and credits are counted through it.
 
 The checks are these.
 
-- An entry that is granted, owned or claimed holds a line that the directory gives to this core, and
-  none holds it once the core has acknowledged a snoop of it.
+- An entry that is granted, owned or claimed holds a line that the directory gives to this core, so no
+  other core writes it, and none holds it once the core has acknowledged a snoop of it. This includes
+  a grant that arrives while the last fill beat of its line is held, followed by a snoop of the line
+  before that beat is written.
+- Every beat of an owned or claimed entry's way holds the entry's line, so no drain writes into a way
+  of another line.
+- Once the block has drained into a line, one way holds that line with its latest data in every beat
+  until the L2 reads it back, so no drained store is lost.
 - A grant finds its entry in the requested state with the generation it was sent with. A grant for a
   request sent before a core reset is never applied.
 - An entry never has two requests out, and the credit and grant counts match the messages in flight.
@@ -69,14 +83,17 @@ It leaves out the following.
 - Cycle timing is left out, that is the two-cycle grant and snoop registers and the acknowledgment
   latency. The store pipeline model has them.
 - Store data, merges, loads and the ownership window are left out, so every idle entry may request.
-- The specification's ``OWN_CREDITS`` is 4, and the model has two credits for its two entries. The
-  limit still binds when the L2 holds credits back.
-- Eviction reads are left out, except that the L2 reads a line back when its snoop is acknowledged.
+- The specification's ``OWN_CREDITS`` is 4, and the model has two credits for its three entries, so the
+  limit binds.
+- The array has one set of one way. With two ways and two entries the run had passed 3.6 million
+  states after 100 s with its queue still growing, so we cut it to one way. A line that comes back
+  therefore always takes the way that it had.
+- An eviction read is one step, taken at a snoop's acknowledgment, so the model relies on the L2 waiting
+  for ``evict_rvalid`` before it fills the way again.
 - The fabric domain, the registers and the snoop hold of the ECO revision are left out.
 
-The L2 answers one request at a time. It snoops a line only after the grant that gave the line to the
-core, holds a request for a line until that line's snoop is acknowledged, and reads a snooped line back
-only after the acknowledgment.
+The L2 answers one request at a time and keeps the five rules of *Interface of l1d_store*, section
+Ownership. Once the traffic stops it still snoops a line whose way it needs for a waiting request.
 
 Store pipeline
 --------------
@@ -230,11 +247,64 @@ them.
   the lost store when that rule is removed.
 - The L2 snoops a line only after the grant that gave it to the core, holds a request for a line until
   the snoop of that line is acknowledged, and reads a snooped line back only after the acknowledgment.
+- Before the L2 gives a way to another line it needs no second snoop of a line whose snoop has been
+  acknowledged since its last grant. The specification's replacement rule can be read as asking for one.
+
+Broken L2 rules
+---------------
+
+Two switches in ``murphi/l2_link.m`` each break one of the L2's rules. ``make model-broken`` sets each
+switch in a copy of the model in the build folder and runs the checker. The target succeeds only when
+each run stops on the invariant that the rule protects, and fails when a variant passes or stops on
+another error. A later change to the model therefore cannot hide either counterexample. Like ``make
+model`` it is not part of CI.
+
+.. list-table:: Results of ``make model-broken``, one thread
+   :header-rows: 1
+
+   * - switch
+     - the L2
+     - invariant that fails
+     - states
+     - time
+     - steps in the trace
+   * - ``REPLACE_WITHOUT_SNOOP``
+     - gives the way of a line that the block owns to another line without a snoop
+     - drain writes only a way of its line
+     - 45,552
+     - 1 s
+     - 20
+   * - ``REFILL_OWNED_LINE``
+     - fills a line that the block owns again
+     - no drained store lost
+     - 57,667
+     - 2 s
+     - 21
+
+The broken L2 of the first variant reads the line back and keeps the block as its owner, as an L2 would
+that expects the block to keep a record of replacements. Its trace:
+
+#. Stores to lines A and B open entries 0 and 1, and both request.
+#. The L2 fills A into way 0 and grants entry 0, which then owns A.
+#. The L2 takes the request for B and finds no free way. It reads A back and frees way 0 without a
+   snoop.
+#. The L2 fills B into way 0. When B's first beat is written, entry 0 still owns A in way 0, and its
+   drain would merge A's bytes into B's line.
+
+The second trace:
+
+#. Two stores to line A open entries 0 and 1, and both request.
+#. The L2 fills A into way 0 and grants entry 0, which owns A and drains into way 0. The L2's copy of A
+   is now old.
+#. The L2 takes entry 1's request and fills A again from its own copy, although the block owns A.
+#. The first beat of that copy is written over way 0, and the bytes that entry 0 drained into it are
+   lost.
 
 Checks that can fail
 --------------------
 
-We changed one rule at a time to see that the checks catch it.
+We changed one rule at a time to see that the checks catch it. The ``l2_link`` rows were run again on
+the model with three entries and one way.
 
 .. list-table::
    :header-rows: 1
@@ -247,10 +317,10 @@ We changed one rule at a time to see that the checks catch it.
      - grant applied to a reused entry
    * - ``l2_link``
      - a core reset empties the fill register (``RESET_CLEARS_FILL``)
-     - drain merges over a stale line
+     - drain writes only a way of its line
    * - ``l2_link``
      - a grant makes the entry owned while a fill beat is held
-     - drain merges over a stale line
+     - drain writes only a way of its line
    * - ``l2_link``
      - a snoop leaves a claimed head alone
      - snooped line given up
@@ -263,6 +333,12 @@ We changed one rule at a time to see that the checks catch it.
    * - ``l2_link``
      - the fill write leaves a granted entry granted
      - deadlock
+   * - ``l2_link``
+     - the L2 gives an owned line's way to another line without a snoop (``REPLACE_WITHOUT_SNOOP``)
+     - drain writes only a way of its line
+   * - ``l2_link``
+     - the L2 fills a line that the block owns again (``REFILL_OWNED_LINE``)
+     - no drained store lost
    * - ``store_pipeline``
      - a store accepted in the request cycle stays hidden (``HIDDEN_IN_REQUEST_CYCLE``)
      - load returns a value outside the visibility rule

@@ -1,13 +1,19 @@
 const
-  ENTRIES: 2;
+  ENTRIES: 3;
   LINES: 2;
   CREDITS: 2;
   BEATS: 2;
+  WAYS: 1;
   CHANNEL: CREDITS + LINES;     -- grants and snoops on the way
 
   -- Each switch set to true brings back a rule that the checker refuted.
   HOLDOFF_ON_CREDITS: false;    -- after a core reset, wait for the credits only
   RESET_CLEARS_FILL: false;     -- a core reset empties the fill register
+
+  -- Each switch set to true breaks one of the L2's rules, so that the check
+  -- that depends on it fails.
+  REPLACE_WITHOUT_SNOOP: false; -- the L2 frees the way of an owned line
+  REFILL_OWNED_LINE: false;     -- the L2 fills a line that the block owns
 
 type
   EntryIndex: 0 .. ENTRIES - 1;
@@ -15,6 +21,7 @@ type
   Line: 0 .. LINES - 1;
   Beat: 0 .. BEATS - 1;
   BeatCount: 0 .. BEATS;
+  Way: 0 .. WAYS - 1;
   CreditCount: 0 .. CREDITS;
   RequestCount: 0 .. ENTRIES + CREDITS;
   ChannelCount: 0 .. CHANNEL;
@@ -26,6 +33,7 @@ type
     state: EntryState;
     line: Line;
     generation: boolean;        -- of the request out
+    way: Way;                   -- named by the grant
   end;
 
   Request: record
@@ -42,14 +50,22 @@ type
     entry: EntryIndex;
     generation: boolean;
     line: Line;
+    way: Way;
     stale: boolean;
   end;
 
   FillBeat: record
     valid: boolean;
     line: Line;
+    way: Way;
     beat: Beat;
     fresh: boolean;             -- holds the latest data of its line
+  end;
+
+  ArrayBeat: record
+    valid: boolean;
+    line: Line;
+    fresh: boolean;
   end;
 
   Directory: enum { Home, Filling, Core, Revoking };
@@ -73,7 +89,7 @@ var
   holdoff: boolean;
   inReset: boolean;
   held: FillBeat;
-  arrayFresh: array [Line] of array [Beat] of boolean;
+  dataArray: array [Way] of array [Beat] of ArrayBeat;
 
   -- LINK
   requests: array [0 .. CREDITS - 1] of Request;
@@ -88,6 +104,8 @@ var
   -- L2
   directory: array [Line] of Directory;
   homeFresh: array [Line] of boolean;
+  placed: array [Line] of boolean;  -- has a way in the data array
+  wayOf: array [Line] of Way;
   service: Service;
 
   -- Once set, resets, snoops and writes of other cores stop, and progress is
@@ -111,12 +129,14 @@ begin
   entry.state := Free;
   undefine entry.line;
   undefine entry.generation;
+  undefine entry.way;
 end;
 
 procedure clearBeat(var beat: FillBeat);
 begin
   beat.valid := false;
   undefine beat.line;
+  undefine beat.way;
   undefine beat.beat;
   undefine beat.fresh;
 end;
@@ -196,6 +216,35 @@ begin
   end;
 end;
 
+function wayFree(way: Way): boolean;
+begin
+  return !exists line: Line do
+    placed[line] & wayOf[line] = way
+  end;
+end;
+
+function wayHolds(way: Way; line: Line): boolean;
+begin
+  return forall beat: Beat do
+    dataArray[way][beat].valid & dataArray[way][beat].line = line
+  end;
+end;
+
+function wayFresh(way: Way; line: Line): boolean;
+begin
+  return forall beat: Beat do
+    dataArray[way][beat].valid & dataArray[way][beat].line = line & dataArray[way][beat].fresh
+  end;
+end;
+
+-- The L2 serves a line that has no way, and every way is taken.
+function wayNeeded(): boolean;
+begin
+  return service.active & !service.filling
+    & directory[service.request.line] = Home & !placed[service.request.line]
+    & !exists way: Way do wayFree(way) end;
+end;
+
 -- RESET
 
 startstate "power-on reset"
@@ -212,9 +261,11 @@ begin
   holdoff := false;
   inReset := false;
   clearBeat(held);
-  for line: Line do
+  for way: Way do
     for beat: Beat do
-      arrayFresh[line][beat] := false;
+      dataArray[way][beat].valid := false;
+      undefine dataArray[way][beat].line;
+      undefine dataArray[way][beat].fresh;
     end;
   end;
 
@@ -236,6 +287,8 @@ begin
   for line: Line do
     directory[line] := Home;
     homeFresh[line] := true;
+    placed[line] := false;
+    undefine wayOf[line];
   end;
   clearService();
   quiet := false;
@@ -267,12 +320,13 @@ rule "drain writes head"
   !inReset & entries[head].state = Claimed
 ==>
 var line: Line;
+var way: Way;
 begin
   line := entries[head].line;
+  way := entries[head].way;
   assert directory[line] = Core | directory[line] = Revoking "drain writes a line it does not own";
-  for beat: Beat do
-    assert arrayFresh[line][beat] "drain merges over a stale line";
-  end;
+  assert wayHolds(way, line) "drain writes a way of another line";
+  assert wayFresh(way, line) "drain merges over a stale line";
   homeFresh[line] := false;
   clearEntry(entries[head]);
   head := (head + 1) % ENTRIES;
@@ -336,7 +390,11 @@ begin
   if applies then
     assert !message.stale "grant applied to a reused entry";
     assert entries[message.entry].line = message.line "grant for another line";
+    cover "second entry of an owned line granted" exists other: EntryIndex do
+      other != message.entry & isOwner(entries[other].state) & entries[other].line = message.line
+    end;
     undefine entries[message.entry].generation;
+    entries[message.entry].way := message.way;
     if held.valid then
       cover "grant waits for the held fill beat" true;
       entries[message.entry].state := Granted;
@@ -367,8 +425,10 @@ begin
     if isOwner(entries[entry].state) then
       if entries[entry].line = line then
         cover "snoop cancels a claimed drain" entries[entry].state = Claimed;
-        cover "snoop revokes a granted entry" entries[entry].state = Granted;
+        cover "snoop revokes an entry granted behind its last fill beat"
+          entries[entry].state = Granted & held.valid & held.line = line & held.beat = BEATS - 1;
         entries[entry].state := Idle;
+        undefine entries[entry].way;
       end;
     elsif entries[entry].state = Requested then
       cover "snoop leaves a requested entry alone" entries[entry].line = line;
@@ -392,7 +452,9 @@ rule "block writes fill beat"
   held.valid & !inReset
 ==>
 begin
-  arrayFresh[held.line][held.beat] := held.fresh;
+  dataArray[held.way][held.beat].valid := true;
+  dataArray[held.way][held.beat].line := held.line;
+  dataArray[held.way][held.beat].fresh := held.fresh;
   clearBeat(held);
   for entry: EntryIndex do
     if entries[entry].state = Granted then
@@ -477,37 +539,53 @@ begin
   creditsOwed := creditsOwed + 1;
 end;
 
-rule "L2 starts fill"
-  service.active & !service.filling & directory[service.request.line] = Home
-==>
-begin
-  directory[service.request.line] := Filling;
-  service.filling := true;
+-- A line keeps its way until the L2 frees it, and a new line takes a free way.
+ruleset way: Way do
+  rule "L2 starts fill"
+    service.active & !service.filling
+    & (directory[service.request.line] = Home
+       | REFILL_OWNED_LINE & directory[service.request.line] = Core)
+    & (placed[service.request.line] ? wayOf[service.request.line] = way : wayFree(way))
+  ==>
+  var line: Line;
+  begin
+    line := service.request.line;
+    cover "way of another line reused" !placed[line]
+      & exists beat: Beat do dataArray[way][beat].valid & dataArray[way][beat].line != line end;
+    if directory[line] = Home then
+      directory[line] := Filling;
+    end;
+    placed[line] := true;
+    wayOf[line] := way;
+    service.filling := true;
+  end;
 end;
 
 rule "L2 offers fill beat"
   service.active & service.filling & !offered.valid & service.nextBeat < BEATS
 ==>
 begin
-  assert homeFresh[service.request.line] "L2 fills from a stale copy";
   offered.valid := true;
   offered.line := service.request.line;
+  offered.way := wayOf[service.request.line];
   offered.beat := service.nextBeat;
-  offered.fresh := true;
+  offered.fresh := homeFresh[service.request.line];
   service.nextBeat := service.nextBeat + 1;
 end;
 
 rule "L2 sends grant"
   service.active & messageCount < CHANNEL
   & (service.filling & service.nextBeat = BEATS & !offered.valid
-     | !service.filling & directory[service.request.line] = Core)
+     | !service.filling & directory[service.request.line] = Core & placed[service.request.line])
 ==>
 var message: Message;
 begin
+  cover "grant without fill beats for a drained line" !service.filling & !homeFresh[service.request.line];
   message.kind := Grant;
   message.entry := service.request.entry;
   message.generation := service.request.generation;
   message.line := service.request.line;
+  message.way := wayOf[service.request.line];
   message.stale := service.request.stale;
   pushMessage(message);
   directory[service.request.line] := Core;
@@ -515,8 +593,9 @@ begin
 end;
 
 ruleset line: Line do
+  -- Once the traffic stops, the L2 still snoops a line whose way it needs.
   rule "L2 snoops"
-    !quiet & directory[line] = Core & messageCount < CHANNEL
+    (!quiet | wayNeeded() & placed[line]) & directory[line] = Core & messageCount < CHANNEL
     & !(service.active & service.request.line = line)
   ==>
   var message: Message;
@@ -525,19 +604,46 @@ ruleset line: Line do
     undefine message.entry;
     undefine message.generation;
     message.line := line;
+    undefine message.way;
     undefine message.stale;
     pushMessage(message);
     directory[line] := Revoking;
   end;
 
+  -- A line at home has had its snoop acknowledged since its last grant, so
+  -- its way may go to another line. The broken L2 also takes the way of a
+  -- line that the block owns when it needs the way, reads the line back and
+  -- leaves the block its owner.
+  rule "L2 frees way"
+    placed[line]
+    & (directory[line] = Home | REPLACE_WITHOUT_SNOOP & directory[line] = Core & wayNeeded())
+    & !(service.active & service.request.line = line)
+  ==>
+  begin
+    if !homeFresh[line] then
+      assert wayFresh(wayOf[line], line) "stores lost when the L2 takes the line back";
+      homeFresh[line] := true;
+    end;
+    placed[line] := false;
+    undefine wayOf[line];
+  end;
+
   rule "other core writes"
     !quiet & directory[line] = Home
-    & (exists beat: Beat do arrayFresh[line][beat] end
+    & (exists way: Way do exists beat: Beat do
+         dataArray[way][beat].valid & dataArray[way][beat].line = line & dataArray[way][beat].fresh
+       end end
        | held.valid & held.line = line & held.fresh)
   ==>
   begin
-    for beat: Beat do
-      arrayFresh[line][beat] := false;
+    for way: Way do
+      for beat: Beat do
+        if dataArray[way][beat].valid then
+          if dataArray[way][beat].line = line then
+            dataArray[way][beat].fresh := false;
+          end;
+        end;
+      end;
     end;
     if held.valid then
       if held.line = line then
@@ -569,10 +675,8 @@ begin
   end;
 
   -- eviction read of the line the core gives up
-  if !homeFresh[line] then
-    for beat: Beat do
-      assert arrayFresh[line][beat] "stores lost when the L2 takes the line back";
-    end;
+  if !homeFresh[line] & placed[line] then
+    assert wayFresh(wayOf[line], line) "stores lost when the L2 takes the line back";
     homeFresh[line] := true;
   end;
   directory[line] := Home;
@@ -596,6 +700,21 @@ invariant "one request per entry"
   forall entry: EntryIndex do
     requestsOut(entry) = (entries[entry].state = Requested ? 1 : 0)
   end;
+
+-- DATA
+
+invariant "drain writes only a way of its line"
+  forall entry: EntryIndex do
+    entries[entry].state = Owned | entries[entry].state = Claimed
+    -> wayHolds(entries[entry].way, entries[entry].line)
+  end;
+
+invariant "no drained store lost"
+  forall line: Line do
+    !homeFresh[line] -> exists way: Way do wayFresh(way, line) end
+  end;
+
+-- LINK
 
 invariant "credits counted"
   outstanding = requestCount + creditsOwed;

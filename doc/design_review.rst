@@ -127,3 +127,57 @@ cases.
      - low
      - The interface allows either outcome for a load in the handshake cycle.
      - pipeline model, bench ``test=cases``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases. Each was worked against the
+interface and the RTL as they stood, and each now has a directed case in bench ``test=cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - A grant waits for a held fill beat, and a snoop of the same line arrives before the beat is written.
+       If the snoop passed over the waiting entry, the entry would own the line after the write while
+       another core also owned it.
+     - high
+     - None needed. A grant that waits for a held beat puts the entry in the granted state, and a snoop
+       returns granted, owned and claimed entries to idle. The case is stated in the table of requests
+       that meet.
+     - bench ``test=cases``, link model
+   * - DR-15
+     - The L2 evicts a line that an entry owns and gives the way to another line without a snoop. The
+       entry keeps its set and way and drains into the new line.
+     - high
+     - The interface requires the L2 to snoop a line, and wait for the acknowledgment, before it evicts the
+       line or reuses its way.
+     - bench ``test=cases`` (the bench's L2 asserts the rule), link model with replacement
+   * - DR-16
+     - Two entries of one line both request it. An L2 that fills the line again for the second request
+       overwrites the bytes that the first entry has drained.
+     - high
+     - The interface requires a grant with no fill beats for a request of a line that the block already
+       owns.
+     - bench ``test=cases``, link model with two entries of one line
+   * - DR-17
+     - A core reset clears the credit count, the generation and the snoop acknowledgments while the L2
+       keeps running.
+     - high
+     - None needed beyond DR-11 and DR-12. The link state takes a reset only when both resets are low, so
+       it runs through a core reset.
+     - bench ``test=core_reset`` and ``test=cases``, link model
+   * - DR-18
+     - The synchronizer's output fell between clock edges when a reset was asserted, and reached the
+       synchronous resets of thousands of registers untimed, so some registers could reset a cycle after
+       others or go metastable.
+     - high
+     - Two flops without a reset retime each synchronizer's output, so both edges of every domain reset are
+       launched by the clock and timed. Reset now takes two more cycles to reach and leave the domain.
+     - reset structure check (``make check-resets``), timing of the domain resets in every run

@@ -345,9 +345,16 @@ The tail and head wrap at ``ENTRIES``. An entry that has been drained is free.
 Ownership
 ---------
 
-The L2 keeps three rules that the block relies on. It snoops a line only after the grant that gave the line
-to this block. It holds a new request for a line until its snoop of that line is acknowledged. It reads a
-snooped line back only after the acknowledgment.
+The L2 keeps five rules that the block relies on.
+
+- It snoops a line only after the grant that gave the line to this block.
+- It holds a new request for a line until its snoop of that line is acknowledged.
+- It reads a snooped line back only after the acknowledgment.
+- Before it evicts a line from the block or gives the line's way to another line, it snoops the line and
+  waits for the acknowledgment, also when no other core wants the line. The block keeps no record of
+  replacements, and only a snoop takes ownership away from its entries.
+- It answers a request for a line that the block already owns, when the L2 handles it, with a grant and no
+  fill beats. A second fill would overwrite bytes that an earlier entry of the same line has drained.
 
 The ownership window ``W`` is the OWN_WINDOW register. The W oldest valid entries (the head and the W-1
 behind it) are eligible to request. An eligible entry in the idle state sends a request, the oldest first, at
@@ -374,7 +381,7 @@ lanes and the line's four banks at edge c+1, merges the entry's bytes over the l
 at edge c+2. The entry is freed at that edge. The next claim can be in cycle c+2, so the drain retires at most
 one entry every two cycles.
 
-The claim depends on the occupancy (valid entries) against the drain watermarks:
+The claim depends on the occupancy (valid entries in the claim cycle) against the drain watermarks:
 
 - at or above the high watermark, the owned head is claimed at once;
 - below the low watermark, it is claimed in the first cycle in which no load in its cycle 1 or 2 needs a
@@ -454,17 +461,23 @@ them.
    * - an AHB write of a configuration register or CTRL.SNAPSHOT, to CFG_BUSY or SNAP_BUSY low
      - 64 fabric cycles, and high on a read right after the write
    * - release of ``core_rst_n``, with the buffer empty, to ``st0_ready`` high
-     - the fourth cycle after the release is sampled
+     - the sixth cycle after the release is sampled
    * - release of ``fabric_rst_n``, to ``ahb_hreadyout`` high
-     - the fourth fabric cycle after the release is sampled
+     - the sixth fabric cycle after the release is sampled
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer. Let r be the first edge
-at which a released reset is sampled high. The domain leaves reset at edge r+2. A transfer sampled at edge r+2
-or later is taken, and any earlier one is ignored. Registered ready outputs rise at edge r+2 at the earliest,
-so the first store handshake can be sampled at edge r+3.
+Each reset is asserted asynchronously at a two-flop synchronizer, whose output passes through two further
+flops without a reset before it reaches the domain. Both edges of the domain's reset are therefore launched by
+its clock and timed. A reset reaches the domain's registers at the second or third edge after the port falls.
+Let r be the first edge at which a released reset is sampled high. The domain leaves reset at edge r+4. A
+transfer sampled at edge r+4 or later is taken, and any earlier one is ignored. Registered ready outputs rise
+at edge r+4 at the earliest, so the first store handshake can be sampled at edge r+5.
+
+Until a reset reaches the domain's registers, the domain runs on. A request, an acknowledgment or a drain
+write in those cycles is real, and a drain claimed before the reset arrives writes its four banks at one
+edge or not at all, so the line holds its old or its merged bytes.
 
 A reset of the core domain alone clears the entries, the ingest registers, the load pipes, the counters and
 the core copy of the configuration. Buffered stores are lost. The data array keeps its contents. The L2 link
@@ -610,6 +623,10 @@ Requests that meet
      - the snoop leaves the requested entry alone, and the grant makes it owned
    * - a grant while a fill beat is still held
      - the entry owns its line from the edge that writes the beat
+   * - a grant while a fill beat is still held, then a snoop of that line
+     - the snoop returns the granted entry to idle, so it never drains on that grant and requests again
+   * - two entries of one line, both in the window
+     - both request, and the second grant carries no fill beats if the first entry still owns the line
    * - a snoop during a drain's read-modify-write
      - the write is cancelled and the entry requests again
    * - a fence after a store

@@ -47,7 +47,9 @@ read_slang {*}$slang_args {*}[dict get $design files]
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc
+# Adders and comparators take a parallel-prefix carry. The default ripple carry put 20 gates
+# on the 32-bit event counters, which missed the clock by 111 ps after the tree.
+synth -top $top -flatten -noabc -extra-map +/choices/sklansky.v
 opt_clean -purge
 
 # Registers keep the names of the RTL signals they drive.

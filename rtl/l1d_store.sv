@@ -159,6 +159,7 @@ module l1d_store #(
   logic [1:0]         place;
   logic [1:0][ENTRIES-1:0] place_select;
   logic [1:0]         place_open;
+  logic [ENTRIES-1:0] place_rows;
   logic [1:0][33:0]   place_line;
   logic [1:0][1:0]    place_chunk;
   logic [1:0][15:0]   place_mask;
@@ -196,6 +197,7 @@ module l1d_store #(
     .place               (place),
     .place_select        (place_select),
     .place_open          (place_open),
+    .place_rows          (place_rows),
     .place_line          (place_line),
     .place_chunk         (place_chunk),
     .place_mask          (place_mask),
@@ -242,6 +244,7 @@ module l1d_store #(
     .place               (place),
     .place_select        (place_select),
     .place_open          (place_open),
+    .place_rows          (place_rows),
     .place_line          (place_line),
     .place_chunk         (place_chunk),
     .place_mask          (place_mask),

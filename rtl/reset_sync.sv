@@ -1,4 +1,4 @@
-// Reset synchronizer, asserted asynchronously and released after two edges.
+// Reset synchronizer, asserted asynchronously and released after two edges, then retimed.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
@@ -8,6 +8,8 @@ module reset_sync (
 
   logic stage1_q;
   logic stage2_q;
+  logic stage3_q;
+  logic stage4_q;
 
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
@@ -19,6 +21,14 @@ module reset_sync (
     end
   end
 
-  assign rst_n = test_mode ? rst_n_async : stage2_q;
+  // RETIMING
+  // The cleared stage falls between edges, so two plain stages bring assertion onto the clock
+  // before it reaches the synchronous resets of the domain, and both edges are then timed.
+  always_ff @(posedge clk) begin
+    stage3_q <= stage2_q;
+    stage4_q <= stage3_q;
+  end
+
+  assign rst_n = test_mode ? rst_n_async : stage4_q;
 
 endmodule

@@ -13,6 +13,7 @@ module sb_entry_table #(
   input  logic [1:0][33:0]           place_line,
   input  logic [1:0][1:0]            place_chunk,
   input  logic [1:0][15:0]           place_mask,
+  input  logic [ENTRIES-1:0]         place_rows,     // rows that a placement may write, from registers
 
   // OWNERSHIP
   input  logic [ENTRIES-1:0]         request,        // idle to requested
@@ -72,8 +73,9 @@ module sb_entry_table #(
   end
 
   // ROWS
-  // Line and mask of a row change only when a store is placed in it, and set
-  // and way only when it is granted, so each has its own clock gate.
+  // A row's gate opens for every row that a placement may write, which is known from registers,
+  // and the merge decision selects the data instead. The gates are clocked well ahead of the
+  // registers that launch the decision, so an exact enable would not meet their setup.
   logic [ENTRIES-1:0][5:0] entry_set;
   logic [ENTRIES-1:0][2:0] entry_way;
 
@@ -87,13 +89,14 @@ module sb_entry_table #(
 
     clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (row_write[row]),
+      .enable      (place_rows[row]),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      line <= hit0[row] ? place_line[0] : place_line[1];
+      if (row_write[row])
+        line <= hit0[row] ? place_line[0] : place_line[1];
       mask <= (row_open[row] ? 64'd0 : mask)
             | (hit0[row] ? bytes0 : 64'd0)
             | (hit1[row] ? bytes1 : 64'd0);

@@ -30,6 +30,7 @@ module sb_ingest #(
   output logic [1:0]                 place,                // st1 in bit 1
   output logic [1:0][ENTRIES-1:0]    place_select,         // one-hot rows
   output logic [1:0]                 place_open,
+  output logic [ENTRIES-1:0]         place_rows,           // superset of the selected rows
   output logic [1:0][33:0]           place_line,
   output logic [1:0][1:0]            place_chunk,
   output logic [1:0][15:0]           place_mask,
@@ -172,7 +173,7 @@ module sb_ingest #(
 
   // ROW SELECTS
   // Rows are decoded from the registers before the merge decision is known,
-  // which leaves one multiplexer between the decision and the row clock gates.
+  // which leaves one multiplexer between the decision and the row registers.
   logic [ENTRIES-1:0] young_rows;
   logic [ENTRIES-1:0] tail_rows;
   logic [ENTRIES-1:0] next_rows;
@@ -185,6 +186,8 @@ module sb_ingest #(
   end
 
   assign next_rows = {tail_rows[ENTRIES-2:0], tail_rows[ENTRIES-1]};
+
+  assign place_rows = store_valid != 2'b00 ? young_rows | tail_rows | next_rows : '0;
 
   assign place_select[0] = merge0 ? young_rows : tail_rows;
   assign place_select[1] = join1 ? place_select[0]

@@ -179,6 +179,15 @@ module l1d_store_model #(
   logic [511:0] frame_data [FRAMES];
   logic [63:0] frame_known [FRAMES];
 
+  // A core reset can cut drain writes, and the frame then holds the line as drained up to
+  // one of them. Image 0 is the old line, image k has the first k drains merged.
+  localparam int IMAGES = 4;
+  bit frame_open [FRAMES];
+  int frame_images [FRAMES];
+  logic [IMAGES-1:0] frame_alive [FRAMES];
+  logic [511:0] frame_image [FRAMES][IMAGES];
+  logic [63:0] frame_image_known [FRAMES][IMAGES];
+
   // FILL AND EVICTION BEATS
   int beat_total = 0;
   bit beat_fill [BEAT_SLOTS];
@@ -202,6 +211,9 @@ module l1d_store_model #(
   logic [255:0] evict_base [EVICT_SLOTS];
   logic [31:0] evict_known [EVICT_SLOTS];
   int evict_start [EVICT_SLOTS];
+  bit evict_open [EVICT_SLOTS];
+  logic [255:0] evict_image [EVICT_SLOTS][IMAGES];
+  logic [31:0] evict_image_known [EVICT_SLOTS][IMAGES];
   int evict_ignore_until = -NEVER;
 
   // ENTRIES
@@ -229,6 +241,7 @@ module l1d_store_model #(
   bit entry_cancel [ENTRY_SLOTS];
   logic [63:0] entry_excluded [ENTRY_SLOTS];
   bit entry_settled [ENTRY_SLOTS];
+  int entry_beat_wait [ENTRY_SLOTS];   // accept cycle of the held beat that a grant waits for
   int cancelled_min [8];
   int cancelled_max [8];
   int cancelled_half [8];
@@ -307,6 +320,7 @@ module l1d_store_model #(
       frame_line[f] = -1;
       frame_data[f] = '0;
       frame_known[f] = '0;
+      frame_open[f] = 0;
     end
     for (int k = 0; k < 8; k++) begin
       load_state[k][0] = NO_LOAD;
@@ -395,23 +409,23 @@ module l1d_store_model #(
   endfunction
 
   function automatic bit running(int t);
-    return core_seen_reset && !core_low && core_release != NEVER && t >= core_release + 2;
+    return core_seen_reset && !core_low && core_release != NEVER && t >= core_release + 4;
   endfunction
 
   function automatic bit judged();
-    return core_seen_reset && !(core_low && cycle < core_low_since + 2);
+    return core_seen_reset && !(core_low && cycle < core_low_since + 3);
   endfunction
 
   function automatic bit link_running(int t);
-    return link_seen_reset && !link_low && t >= link_release + 2;
+    return link_seen_reset && !link_low && t >= link_release + 4;
   endfunction
 
   function automatic bit link_judged();
-    return link_seen_reset && !(link_low && cycle < link_low_since + 2);
+    return link_seen_reset && !(link_low && cycle < link_low_since + 3);
   endfunction
 
   function automatic bit fabric_running(int t);
-    return fabric_seen_reset && !fabric_low && fabric_release != NEVER && t >= fabric_release + 2;
+    return fabric_seen_reset && !fabric_low && fabric_release != NEVER && t >= fabric_release + 4;
   endfunction
 
   function automatic void go_loose(string reason);
@@ -499,17 +513,24 @@ module l1d_store_model #(
     line_visible_known[id] = seen_known;
   endfunction
 
+  function automatic bit line_owned(int id);
+    for (int q = entry_head; q < entry_alloc; q++)
+      if (entry_line_id[slot(q)] == id && entry_state[slot(q)] == OWNED && !entry_cancel[slot(q)])
+        return 1;
+    return 0;
+  endfunction
+
   // The bench's L2 decides where each line lies, and the model keeps that map.
   function automatic void bind_line(longint address, int frame);
     int id = line_of(address);
     int previous = frame_line[frame];
     if (line_frame[id] == frame)
       return;
-    if (line_frame[id] >= 0 && line_head[id] >= 0)
-      fail($sformatf("bench: line %h moved to another frame with stores buffered", address));
+    if (line_frame[id] >= 0 && line_owned(id))
+      fail($sformatf("bench: line %h moved to another frame while the block owns it", address));
     if (previous >= 0 && previous != id) begin
-      if (line_head[previous] >= 0)
-        fail($sformatf("bench: frame %0d reused while line %h still has buffered stores", frame, line_address[previous]));
+      if (line_owned(previous))
+        fail($sformatf("bench: frame %0d given to line %h while the block owns line %h", frame, address, line_address[previous]));
       line_frame[previous] = -1;
     end
     if (line_frame[id] >= 0)
@@ -657,6 +678,7 @@ module l1d_store_model #(
     entry_cancel[y] = 0;
     entry_excluded[y] = '0;
     entry_settled[y] = 0;
+    entry_beat_wait[y] = -NEVER;
     store_entry[k] = youngest;
     add_event(2, earliest + 1, latest + 2);
   endfunction
@@ -740,6 +762,47 @@ module l1d_store_model #(
     end
   endfunction
 
+  // LOW WATERMARK
+  // a load in its cycle 1 or 2 of the claim cycle needs a bank of the half
+  function automatic bit half_needed(int at, int half);
+    for (int k = at - 2; k <= at - 1; k++)
+      for (int pipe = 0; pipe < 2; pipe++)
+        if (load_state[k & 7][pipe] == TAKEN && frame_half(load_frame[k & 7][pipe]) == half)
+          return 1;
+    return 0;
+  endfunction
+
+  // The occupancy may be taken in the claim cycle or the one before, and stores not yet
+  // placed may each open an entry.
+  function automatic bit surely_below_low(int at);
+    int count = store_count - placed_count;
+    int most = 0;
+    if (loose || low_min == 0)
+      return 0;
+    for (int t = at - 1; t <= at; t++) begin
+      count = store_count - placed_count;
+      for (int q = entry_head; q < entry_alloc; q++) begin
+        int e = slot(q);
+        if (entry_state[e] == DRAINED || entry_state[e] == CLEARED)
+          continue;
+        if (entry_open_min[e] <= t && free_latest(e) > t)
+          count++;
+      end
+      most = larger(most, count);
+    end
+    return most < low_min && low_max < high_min;
+  endfunction
+
+  // The owned head below the low watermark is claimed in the first cycle with no load on its half.
+  function automatic bit claim_due_below_low(int order, int at, int previous_max, int block);
+    int e = slot(order);
+    if (at != cycle + 1 || block >= 0 || previous_max + 2 > at || entry_own_max[e] > at)
+      return 0;
+    if (!surely_below_low(at))
+      return 0;
+    return !half_needed(at, entry_half(e));
+  endfunction
+
   // The latest claim of a fixed window, from the starvation count and, once the entry is
   // surely the owned head, from the high watermark.
   function automatic void bound_claim(int order, int previous_max, int block);
@@ -753,6 +816,10 @@ module l1d_store_model #(
         && high_max <= entries_sure_from(order, next)) begin
       bound = next;
       reason = "the owned head at the high watermark";
+    end
+    if (bound > next && claim_due_below_low(order, next, previous_max, block)) begin
+      bound = next;
+      reason = "the owned head below the low watermark with no load on its half";
     end
     if (bound >= entry_claim_max[e])
       return;
@@ -799,6 +866,7 @@ module l1d_store_model #(
       // exact when the entry is surely the owned head from its earliest cycle on
       exact = previous_max + 2 <= earliest && entry_own_max[e] <= earliest && !loose
               && block < 0 && high_max <= entries_sure_from(q, earliest);
+      exact |= claim_due_below_low(q, earliest, previous_max, block);
       if (exact)
         latest = earliest;
       else begin
@@ -845,6 +913,9 @@ module l1d_store_model #(
       int s = line_head[id];
       if (frame >= 0)
         apply_store(frame_data[frame], frame_known[frame], s);
+      if (frame >= 0 && frame_open[frame])
+        for (int k = 0; k < frame_images[frame]; k++)
+          apply_store(frame_image[frame][k], frame_image_known[frame][k], s);
       line_head[id] = store_next[store_slot(s)];
     end
     if (line_head[id] >= 0 && store_entry[store_slot(line_head[id])] >= 0 && store_entry[store_slot(line_head[id])] < order)
@@ -1043,6 +1114,18 @@ module l1d_store_model #(
     end
   endfunction
 
+  // The reset reaches the entries two or three edges after the port falls, so a request
+  // sampled before then was sent by the old entries and counts as one from before the reset.
+  function automatic void take_late_request();
+    if (outstanding >= OWN_CREDITS)
+      fail($sformatf("ownership request with %0d requests already outstanding", outstanding));
+    outstanding++;
+    owed_credits++;
+    add_ungranted(int'(own_req_entry), own_req_gen);
+    ungranted_old[ungranted_count - 1] = 1;
+    old_grants_due++;
+  endfunction
+
   // An idle entry in the window with a credit free must request within the open bound.
   function automatic void check_request_progress();
     bit due = 0;
@@ -1088,13 +1171,20 @@ module l1d_store_model #(
     entry_frame[e] = grant_frame;
     entry_own_min[e] = cycle + 1;
     entry_own_max[e] = cycle + 1;
+    entry_beat_wait[e] = -NEVER;
     if (fill_held && beat_accept[fill_slot] <= cycle - 1 && beat_until[fill_slot] > cycle + 1) begin
       entry_own_min[e] = larger(cycle + 1, beat_done_min[fill_slot]);
       entry_own_max[e] = beat_until[fill_slot];
+      entry_beat_wait[e] = beat_accept[fill_slot];
     end
     if (line_frame[entry_line_id[e]] != grant_frame)
       fail($sformatf("bench: grant for line %h names frame %0d, the line is bound to %0d",
                      entry_line[e], grant_frame, line_frame[entry_line_id[e]]));
+  endfunction
+
+  // The beat is not written before the snoop's edge, so the entry is still granted.
+  function automatic bit beat_still_held(int e);
+    return fill_held && beat_accept[fill_slot] == entry_beat_wait[e];
   endfunction
 
   function automatic void apply_snoop();
@@ -1107,7 +1197,7 @@ module l1d_store_model #(
         continue;
       if (entry_cancel[e])
         continue;
-      if (!entry_claim_fixed[e] || entry_claim_min[e] >= sampled + 2) begin
+      if (!entry_claim_fixed[e] || entry_claim_min[e] >= sampled + 2 || beat_still_held(e)) begin
         entry_state[e] = IDLE;
         entry_idle_since[e] = cycle + 1;
         entry_own_min[e] = NEVER;
@@ -1149,7 +1239,7 @@ module l1d_store_model #(
     load_frame[k][pipe] = frame;
     load_chunk[k][pipe] = chunk;
     load_bytes[k][pipe] = load_mask[pipe];
-    load_unchecked[k][pipe] = frame_line[frame] != id;
+    load_unchecked[k][pipe] = frame_line[frame] != id || frame_open[frame];
     load_visible[k][pipe] = line_visible[id][128 * chunk +: 128];
     load_visible_known[k][pipe] = line_visible_known[id][16 * chunk +: 16];
     load_pending_count[k][pipe] = 0;
@@ -1528,7 +1618,7 @@ module l1d_store_model #(
     // The fill and eviction registers belong to the link, which a core reset alone leaves running.
     if (!link_judged())
       return;
-    if (!link_running(cycle) || cycle < link_release + 3) begin
+    if (!link_running(cycle) || cycle < link_release + 5) begin
       if (fill_ready)
         fail("fill_ready high while the link is in reset");
       fill_offered_since = NEVER;
@@ -1559,6 +1649,8 @@ module l1d_store_model #(
       beat_done_min[fill_slot] = cycle + 2;
       beat_until[fill_slot] = cycle + FILL_BOUND + 1;
       fill_held = 1;
+      if (id >= 0 && line_owned(id))
+        fail($sformatf("bench: fill beat for line %h, which the block owns", line_address[id]));
       if (id >= 0)
         for (int s = line_head[id]; s >= 0; s = store_next[store_slot(s)]) begin
           int owner = slot(store_entry[store_slot(s)]);
@@ -1567,6 +1659,10 @@ module l1d_store_model #(
         end
       frame_data[frame][256 * fill_beat +: 256] = fill_data;
       frame_known[frame][32 * fill_beat +: 32] = '1;
+      for (int k = 0; k < IMAGES; k++) begin
+        frame_image[frame][k][256 * fill_beat +: 256] = fill_data;
+        frame_image_known[frame][k][32 * fill_beat +: 32] = '1;
+      end
       if (id >= 0)
         refresh_line(id);
     end
@@ -1576,7 +1672,7 @@ module l1d_store_model #(
     int pending = evict_last - evict_first;
     if (!link_judged())
       return;
-    if (!link_running(cycle) || cycle < link_release + 3) begin
+    if (!link_running(cycle) || cycle < link_release + 5) begin
       if (evict_ready)
         fail("evict_ready high while the link is in reset");
       evict_offered_since = NEVER;
@@ -1596,7 +1692,7 @@ module l1d_store_model #(
       fail($sformatf("eviction request accepted in cycle %0d not answered in time", evict_accept[first]));
       evict_first++;
     end
-    if (!link_running(cycle) || cycle < link_release + 3)
+    if (!link_running(cycle) || cycle < link_release + 5)
       return;
     if (evict_ready && evict_last - evict_first > 0) begin
       int newest = (evict_last - 1) % EVICT_SLOTS;
@@ -1624,6 +1720,13 @@ module l1d_store_model #(
       evict_base[n] = frame_data[frame][256 * evict_beat +: 256];
       evict_known[n] = frame_known[frame][32 * evict_beat +: 32];
       evict_start[n] = id >= 0 ? line_head[id] : -1;
+      evict_open[n] = frame_open[frame];
+      for (int k = 0; k < IMAGES; k++) begin
+        evict_image[n][k] = frame_image[frame][k][256 * evict_beat +: 256];
+        evict_image_known[n][k] = frame_image_known[frame][k][32 * evict_beat +: 32];
+      end
+      if (id >= 0 && line_owned(id))
+        fail($sformatf("bench: eviction of line %h while the block owns it, with no snoop first", line_address[id]));
       evict_beat_slot[n] = new_beat(0, frame, int'(evict_beat));
       beat_done_min[evict_beat_slot[n]] = cycle + 1;
       beat_until[evict_beat_slot[n]] = cycle + EVICT_BOUND;
@@ -1639,14 +1742,9 @@ module l1d_store_model #(
   endfunction
 
   // The beat holds the line as drained up to some entry of that line.
-  function automatic void compare_eviction(int n);
-    logic [255:0] image = evict_base[n];
-    logic [31:0] known = evict_known[n];
+  function automatic bit chain_matches(int n, logic [255:0] image, logic [31:0] known);
     int beat = evict_half[n];
-    bit matched;
-    evictions_checked++;
-    beat_until[evict_beat_slot[n]] = smaller(beat_until[evict_beat_slot[n]], cycle);
-    matched = beat_matches(image, known);
+    bit matched = beat_matches(image, known);
     for (int s = evict_start[n]; s >= 0 && !matched; s = store_next[store_slot(s)]) begin
       int q = store_slot(s);
       int owner = slot(store_entry[q]);
@@ -1662,9 +1760,39 @@ module l1d_store_model #(
         end
       matched = beat_matches(image, known);
     end
-    if (!matched)
-      fail($sformatf("eviction of set %0d way %0d beat %0d accepted in cycle %0d: data %h, expected %h (known %h)",
-                     evict_frame[n] % 64, evict_frame[n] / 64, beat, evict_accept[n], evict_rdata, image, known));
+    return matched;
+  endfunction
+
+  function automatic void compare_eviction(int n);
+    int frame = evict_frame[n];
+    evictions_checked++;
+    beat_until[evict_beat_slot[n]] = smaller(beat_until[evict_beat_slot[n]], cycle);
+    if (!evict_open[n] || !frame_open[frame]) begin
+      if (!chain_matches(n, evict_base[n], evict_known[n]))
+        fail($sformatf("eviction of set %0d way %0d beat %0d accepted in cycle %0d: data %h, expected %h (known %h)",
+                       frame % 64, frame / 64, evict_half[n], evict_accept[n], evict_rdata, evict_base[n], evict_known[n]));
+      return;
+    end
+
+    // each beat rules out the images that it does not match, and the last one left settles the frame
+    for (int k = 0; k < frame_images[frame]; k++)
+      if (!chain_matches(n, evict_image[n][k], evict_image_known[n][k]))
+        frame_alive[frame][k] = 1'b0;
+    if (frame_alive[frame] == '0) begin
+      fail($sformatf("eviction of set %0d way %0d beat %0d after a core reset cut a drain: data %h is the line as drained up to none of its %0d entries (old beat %h, merged %h)",
+                     frame % 64, frame / 64, evict_half[n], evict_rdata, frame_images[frame] - 1,
+                     evict_image[n][0], evict_image[n][frame_images[frame] - 1]));
+      frame_open[frame] = 0;
+    end else if ($countones(frame_alive[frame]) == 1) begin
+      for (int k = 0; k < frame_images[frame]; k++)
+        if (frame_alive[frame][k]) begin
+          frame_data[frame] = frame_image[frame][k];
+          frame_known[frame] = frame_image_known[frame][k];
+        end
+      frame_open[frame] = 0;
+      if (frame_line[frame] >= 0)
+        refresh_line(frame_line[frame]);
+    end
   endfunction
 
   // EMPTY FLAG AND STORE READY
@@ -1675,7 +1803,7 @@ module l1d_store_model #(
     int straddle_count = 0;
     if (!judged())
       return;
-    if (core_low || cycle < core_release + 3) begin
+    if (core_low || cycle < core_release + 5) begin
       if (!sb_empty)
         fail("sb_empty low during a core reset");
       return;
@@ -1723,7 +1851,7 @@ module l1d_store_model #(
       return;
     if (store_ready[1] != store_ready[0])
       fail($sformatf("st1_ready %0d differs from st0_ready %0d", store_ready[1], store_ready[0]));
-    if (core_low || cycle < core_release + 3) begin
+    if (core_low || cycle < core_release + 5) begin
       if (store_ready[0])
         fail("st0_ready high while the core domain is in reset");
       if (!core_low && cycle >= core_release + 1)
@@ -1732,7 +1860,7 @@ module l1d_store_model #(
     end
     if (!store_ready[0])
       add_event(7, cycle + 1, cycle + 2);
-    must_high = !loose && cycle >= core_release + 4 && last_handshake <= cycle - 5 && placed_count == store_count;
+    must_high = !loose && cycle >= core_release + 6 && last_handshake <= cycle - 5 && placed_count == store_count;
     for (int q = larger(0, entry_alloc - entries - 24); q < entry_alloc && must_high; q++) begin
       int e = slot(q);
       if (entry_state[e] != CLEARED && free_latest(e) > cycle - 2)
@@ -1753,11 +1881,48 @@ module l1d_store_model #(
   endfunction
 
   // RESETS
+  function automatic void open_frame(int order);
+    int e = slot(order);
+    int frame = entry_frame[e];
+    int k;
+    if (!frame_open[frame]) begin
+      frame_image[frame][0] = frame_data[frame];
+      frame_image_known[frame][0] = frame_known[frame];
+      frame_images[frame] = 1;
+      frame_alive[frame] = 1;
+    end
+    frame_open[frame] = 1;
+    if (frame_images[frame] >= IMAGES)
+      return;
+    k = frame_images[frame];
+    frame_image[frame][k] = frame_image[frame][k - 1];
+    frame_image_known[frame][k] = frame_image_known[frame][k - 1];
+    for (int s = line_head[entry_line_id[e]]; s >= 0; s = store_next[store_slot(s)])
+      if (store_entry[store_slot(s)] == order)
+        apply_store(frame_image[frame][k], frame_image_known[frame][k], s);
+    frame_images[frame] = k + 1;
+    frame_alive[frame][k] = 1'b1;
+  endfunction
+
   function automatic void clear_core();
+    bit cutting = 1;
+    int target = -1;
+    // A drain claimed up to two cycles after the first low sample may still write, also
+    // for a grant sampled in the cycle before.
+    if (grant_waiting && !grant_stale && index_known) begin
+      target = entry_by_index(grant_entry, REQUESTED);
+      if (target >= 0 && entry_generation[slot(target)] != grant_generation)
+        target = -1;
+    end
     for (int q = entry_head; q < entry_alloc; q++) begin
       int e = slot(q);
-      if (entry_state[e] == OWNED && entry_claim_fixed[e] && !entry_cancel[e] && entry_frame[e] >= 0)
-        frame_known[entry_frame[e]] &= ~entry_mask[e];
+      if (q == target)
+        entry_frame[e] = grant_frame;
+      if (((entry_state[e] == OWNED && !entry_cancel[e] && (entry_claim_fixed[e] || entry_own_min[e] <= cycle + 2))
+           || q == target) && entry_frame[e] >= 0 && cutting)
+        open_frame(q);
+      else
+        cutting = 0;
       entry_state[e] = CLEARED;
     end
     entry_head = entry_alloc;
@@ -2024,15 +2189,15 @@ module l1d_store_model #(
         snapshot_taken = 0;
         ahb_phase = NO_PHASE;
       end
-      if (fabric_cycle >= fabric_low_since + 2)
+      if (fabric_cycle >= fabric_low_since + 3)
         fabric_seen_reset = 1;
     end else if (fabric_low) begin
       fabric_low = 0;
       fabric_release = fabric_cycle;
     end
-    if (!fabric_seen_reset || (fabric_low && fabric_cycle < fabric_low_since + 2))
+    if (!fabric_seen_reset || (fabric_low && fabric_cycle < fabric_low_since + 3))
       return;
-    if (fabric_low || fabric_cycle < fabric_release + 3) begin
+    if (fabric_low || fabric_cycle < fabric_release + 5) begin
       if (ahb_hreadyout)
         fabric_fail("ahb_hreadyout high while the fabric domain is in reset");
     end
@@ -2065,9 +2230,9 @@ module l1d_store_model #(
         ahb_phase = NO_PHASE;
       end
       default: begin
-        if (!fabric_low && fabric_cycle >= fabric_release + 4 && !ahb_hreadyout)
+        if (!fabric_low && fabric_cycle >= fabric_release + 6 && !ahb_hreadyout)
           fabric_fail("ahb_hreadyout low with no transfer in its data phase");
-        if (!fabric_low && fabric_cycle >= fabric_release + 3 && ahb_hresp)
+        if (!fabric_low && fabric_cycle >= fabric_release + 5 && ahb_hresp)
           fabric_fail("ahb_hresp high with no transfer in its data phase");
       end
     endcase
@@ -2098,7 +2263,7 @@ module l1d_store_model #(
         core_release = NEVER;
         clear_core();
       end
-      if (cycle >= core_low_since + 2)
+      if (cycle >= core_low_since + 3)
         core_seen_reset = 1;
     end else if (core_low) begin
       core_low = 0;
@@ -2121,8 +2286,10 @@ module l1d_store_model #(
 
     // outputs of this cycle
     check_acknowledge();
+    if (core_seen_reset && core_low && !judged() && own_req_valid && link_running(cycle))
+      take_late_request();
     if (judged()) begin
-      if ((core_low || cycle < core_release + 3) && own_req_valid)
+      if ((core_low || cycle < core_release + 5) && own_req_valid)
         fail("own_req_valid high while the core domain is in reset");
       else
         check_request();

@@ -289,7 +289,7 @@
 
   task automatic drive_link();
     bit sent;
-    if (own_req_valid === 1'b1 && core_rst_n)
+    if (own_req_valid === 1'b1 && (core_rst_n || fabric_rst_n))
       take_request(int'(own_req_entry), own_req_gen, longint'(own_req_line), tb_cycle - 1);
     if (snp_ack === 1'b1)
       acks_seen++;

@@ -118,4 +118,5 @@
     fill_beat_through_reset(BASE + 4);
     load_in_store_cycle(BASE + 1);
     $display("cases: %0d loads saw a store before the visibility bound", model.loads_early);
+    test_link();
   endtask

@@ -24,15 +24,17 @@
     wait_cycles(60);
 
     // IN MID-SNAPSHOT
-    // the COUNT registers are cleared
-    snapshot_counters();
-    ahb_post(1, 8'h04, 32'h1, 3'd2, 0, 2'b10);
-    wait_fabric(3);
-    fabric_reset(4);
-    for (int i = 0; i < 8; i++)
-      ahb_post(0, 8'(32 + 4 * i), 32'd0, 3'd2, 0, 2'b10);
-    ahb_settle(60);
-    wait_cycles(40);
+    // the COUNT registers are cleared, also when the reset comes as the copy arrives
+    for (int delay = 1; delay <= 9; delay += 2) begin
+      snapshot_counters();
+      ahb_post(1, 8'h04, 32'h1, 3'd2, 0, 2'b10);
+      wait_fabric(delay);
+      fabric_reset(3);
+      for (int i = 0; i < 8; i++)
+        ahb_post(0, 8'(32 + 4 * i), 32'd0, 3'd2, 0, 2'b10);
+      ahb_settle(60);
+      wait_cycles(40);
+    end
 
     // AN ACCESS IN THE FIRST CYCLE AFTER THE RELEASE
     @(negedge fabric_clk);

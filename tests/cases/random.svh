@@ -119,7 +119,18 @@
           end
         end
         3: begin
-          evict_line(pool[random_below(pool.size())]);
+          // the L2 reads a line back only after its snoop is acknowledged
+          line = pool[random_below(pool.size())];
+          if (model.snoop_safe(line)) begin
+            hold_lines_on = 1;
+            hold_line[line] = 1;
+            snoop(line, tb_cycle + 2);
+            wait_cycles(6);
+            evict_line(line);
+            wait_evictions(60);
+            hold_line.delete(line);
+            hold_lines_on = 0;
+          end
         end
         4: begin
           store_source = 0;

@@ -18,7 +18,7 @@ early: place
 	signoff run signoff/l1d_store.toml --early build/flow/place/l1d_store.odb --out build/signoff/early
 
 # FULL SIGN-OFF
-signoff: finish
+signoff: gds views
 	signoff run signoff/l1d_store.toml --out build/signoff/full
 
 clean:

@@ -27,7 +27,10 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -repair_clock_nets
 
-# Each macro clock pin joins the nearest leaf buffer of the ungated register tree of core_clk.
+# MACRO CLOCK BUFFERS
+# Each macro clock pin gets a buffer of its own beside the pin, driven from the net that feeds the nearest
+# leaf buffer of the ungated register tree. Hung on a leaf net, the pins of the entry RAMs saw the clock
+# 150 ps after their registers through long wires, and hold repair then filled their input paths.
 proc from_clock_port {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
@@ -42,7 +45,7 @@ proc from_clock_port {net} {
 set leaves {}
 foreach inst [$block getInsts] {
   set output [$inst getFirstOutput]
-  if {$output eq "NULL" || ![string match clkbuf* [$inst getName]]} {
+  if {$output eq "NULL" || ![string match clkbuf_leaf* [$inst getName]]} {
     continue
   }
   set drives_flops 0
@@ -57,6 +60,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "[llength $leaves] leaf buffers of core_clk for [llength $macro_clock_pins] macro clock pins"
+
+set macro_clock_buffer_offset 4.0
+set macro_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -69,14 +76,31 @@ foreach iterm $macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best getFirstOutput] getNet]
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set macro_box [[$iterm getInst] getBBox]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    $buffer setLocation [expr {$x - $macro_clock_buffer_offset}] $y
+  } else {
+    $buffer setLocation [expr {$x + $macro_clock_buffer_offset}] $y
+  }
+  $buffer setPlacementStatus PLACED
+  incr index
 }
+detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean arrival at the registers once the tree exists.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+puts "constraints from [clock format [clock seconds] -format %T]"
 read_constraints
+puts "constraints read at [clock format [clock seconds] -format %T]"
 set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
 
@@ -84,12 +108,12 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
-# Setup repair after the tree is bounded, because it cannot mend the clock gate enables (their gates are
-# clocked ahead of the registers that launch the enables) and would try them for hours.
+puts "repair from [clock format [clock seconds] -format %T]"
 repair_timing -setup -repair_tns 20 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+puts "repair done at [clock format [clock seconds] -format %T]"
 
 # REPORTS
 estimate_parasitics -placement
@@ -101,3 +125,8 @@ report_tns
 report_design_area
 
 write_checkpoint cts
+
+# CONSTRAINTS FOR LATER STAGES
+# The port budgets now name reference registers near the mean arrival. Later stages read this copy,
+# because measuring the arrivals of 9,000 registers again takes most of an hour.
+write_sdc -no_timestamp [stage_file cts $design_name.sdc]

@@ -10,13 +10,17 @@ FLOW_SETTINGS := flow/settings.tcl flow/common.tcl
 FLOW_SDC := $(wildcard constraints/*.sdc)
 
 FLOW_TOP := l1d_store
+FLOW_CORNERS := slow fast typical
+FLOW_MODES := func capture shift
+FLOW_VIEWS := $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/final/$(FLOW_TOP)_$(corner).lib) \
+	$(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/final/$(FLOW_TOP)_$(mode).sdc)
 
 define flow_stage
 mkdir -p $(FLOW_BUILD)/$(1)
 openroad -no_init -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 || { tail -n 40 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan place cts route finish check-floorplan place-image FORCE
+.PHONY: synth floorplan pdn scan place cts route finish views gds power-sources check-floorplan place-image FORCE
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so a
@@ -37,7 +41,9 @@ $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
-$(eval $(call content_stamp,finish,flow/finish.tcl flow/finish.py $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,finish,flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,views,flow/views.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,gds,flow/finish.py))
 
 # STAGES
 synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
@@ -47,7 +53,9 @@ scan: $(FLOW_BUILD)/scan/$(FLOW_TOP).odb
 place: $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 cts: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
 route: $(FLOW_BUILD)/route/$(FLOW_TOP).odb
-finish: $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+finish: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+views: $(FLOW_VIEWS)
+gds: $(FLOW_BUILD)/final/$(FLOW_TOP).gds
 
 $(FLOW_BUILD)/synth/$(FLOW_TOP).v: $(FLOW_STAMPS)/synth.sha
 	mkdir -p $(FLOW_BUILD)/synth
@@ -72,9 +80,22 @@ $(FLOW_BUILD)/cts/$(FLOW_TOP).odb: $(FLOW_STAMPS)/cts.sha $(FLOW_BUILD)/place/$(
 $(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
 	$(call flow_stage,route)
 
-$(FLOW_BUILD)/final/$(FLOW_TOP).gds: $(FLOW_STAMPS)/finish.sha $(FLOW_BUILD)/route/$(FLOW_TOP).odb
+$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_STAMPS)/finish.sha $(FLOW_BUILD)/route/$(FLOW_TOP).odb
 	$(call flow_stage,finish)
-	$(PYTHON_EXE) flow/finish.py $(FLOW_BUILD)
+
+$(FLOW_BUILD)/final/$(FLOW_TOP).gds: $(FLOW_STAMPS)/gds.sha $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+	$(PYTHON_EXE) flow/finish.py $(FLOW_BUILD) > $(FLOW_BUILD)/final/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/final/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# A Liberty view for each corner and an SDC for each mode, each from a session of its own.
+
+$(FLOW_BUILD)/final/$(FLOW_TOP)_%.lib: $(FLOW_STAMPS)/views.sha $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+	mkdir -p $(FLOW_BUILD)/views
+	FLOW_CORNER=$* FLOW_MODE=model openroad -no_init -exit flow/views.tcl > $(FLOW_BUILD)/views/$*.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/views/$*.log; exit 1; }
+
+$(FLOW_BUILD)/final/$(FLOW_TOP)_%.sdc: $(FLOW_STAMPS)/views.sha $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+	mkdir -p $(FLOW_BUILD)/views
+	FLOW_CORNER=slow FLOW_MODE=$* openroad -no_init -exit flow/views.tcl > $(FLOW_BUILD)/views/$*.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/views/$*.log; exit 1; }
 
 # CHECKS AND PICTURES
 check-floorplan: $(FLOW_BUILD)/place/$(FLOW_TOP).odb
@@ -84,3 +105,8 @@ place-image: $(FLOW_BUILD)/place.png
 
 $(FLOW_BUILD)/place.png: flow/image.py $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/place/$(FLOW_TOP).def $@
+
+# POWER FEED POINTS
+# The IR analysis feeds each rail from the assumed bump plan, written from the power grid.
+power-sources: $(FLOW_BUILD)/pdn/$(FLOW_TOP).odb
+	openroad -no_init -exit scripts/power_sources.tcl

@@ -1,4 +1,4 @@
-include = "signoff/l1d_store.limits.toml"
+include = ["signoff/l1d_store.limits.toml", "signoff/l1d_store.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -18,7 +18,8 @@ Resets
 ------
 
 - ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and may be released at any time. Each
-  is synchronized inside the block, and the domain leaves reset two edges after the release is sampled.
+  is synchronized and then retimed inside the block. The domain's registers take a reset two edges after
+  it is first sampled low, and the domain leaves reset four edges after the release is sampled.
 - A power-on reset must hold both resets low together for at least four cycles of each clock, with the L2
   in reset as well. Only then are the ownership link's credit count, generation bit and snoop
   acknowledgments reset.

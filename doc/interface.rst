@@ -470,14 +470,17 @@ Resets
 
 Each reset is asserted asynchronously at a two-flop synchronizer, whose output passes through two further
 flops without a reset before it reaches the domain. Both edges of the domain's reset are therefore launched by
-its clock and timed. A reset reaches the domain's registers at the second or third edge after the port falls.
+its clock and timed. Let s be the first edge at which the port is sampled low. The domain's registers take the
+reset at edge s+2, or at s+3 when the port falls just ahead of edge s.
 Let r be the first edge at which a released reset is sampled high. The domain leaves reset at edge r+4. A
 transfer sampled at edge r+4 or later is taken, and any earlier one is ignored. Registered ready outputs rise
 at edge r+4 at the earliest, so the first store handshake can be sampled at edge r+5.
 
 Until a reset reaches the domain's registers, the domain runs on. A request, an acknowledgment or a drain
-write in those cycles is real, and a drain claimed before the reset arrives writes its four banks at one
-edge or not at all, so the line holds its old or its merged bytes.
+write in those cycles is real. A drain claimed in cycle s or earlier writes its four banks at one edge, and
+later claims are cut, so entries drain whole and in order up to the reset. A line that several resets cut
+holds its old bytes merged with the entries that drained before each of them. A store accepted in those
+cycles is lost with the other buffered stores.
 
 A reset of the core domain alone clears the entries, the ingest registers, the load pipes, the counters and
 the core copy of the configuration. Buffered stores are lost. The data array keeps its contents. The L2 link

@@ -183,6 +183,8 @@ module l1d_store_model #(
   // one of them. Image 0 is the old line, image k has the first k drains merged.
   localparam int IMAGES = 4;
   bit frame_open [FRAMES];
+  int frame_reset [FRAMES];            // core reset that last cut the frame
+  int frame_chosen [FRAMES];           // image that settled the frame
   int frame_images [FRAMES];
   logic [IMAGES-1:0] frame_alive [FRAMES];
   logic [511:0] frame_image [FRAMES][IMAGES];
@@ -212,6 +214,8 @@ module l1d_store_model #(
   logic [31:0] evict_known [EVICT_SLOTS];
   int evict_start [EVICT_SLOTS];
   bit evict_open [EVICT_SLOTS];
+  int evict_reset [EVICT_SLOTS];
+  int evict_images [EVICT_SLOTS];
   logic [255:0] evict_image [EVICT_SLOTS][IMAGES];
   logic [31:0] evict_image_known [EVICT_SLOTS][IMAGES];
   int evict_ignore_until = -NEVER;
@@ -321,6 +325,8 @@ module l1d_store_model #(
       frame_data[f] = '0;
       frame_known[f] = '0;
       frame_open[f] = 0;
+      frame_reset[f] = -1;
+      frame_chosen[f] = 0;
     end
     for (int k = 0; k < 8; k++) begin
       load_state[k][0] = NO_LOAD;
@@ -809,9 +815,15 @@ module l1d_store_model #(
     int e = slot(order);
     int next = cycle + 1;
     int bound = larger(previous_max + 2, entry_own_max[e]) + STARVATION;
+    int later;
     string reason = "its ninth cycle as the owned head";
     if (block >= 0)
       bound = larger(bound, block + 2);
+
+    // A beat that turns urgent by the ninth cycle holds that claim off as well.
+    later = beat_block_end(entry_half(e), bound);
+    if (later >= 0)
+      bound = larger(bound, later + 2);
     if (block < 0 && previous_max + 2 <= next && entry_own_max[e] <= next && bound > next
         && high_max <= entries_sure_from(order, next)) begin
       bound = next;
@@ -842,6 +854,7 @@ module l1d_store_model #(
       int earliest;
       int latest;
       int block;
+      int later;
       bit exact;
       if (entry_state[e] == DRAINED || entry_state[e] == CLEARED)
         continue;
@@ -850,6 +863,9 @@ module l1d_store_model #(
           block = beat_block_end(entry_half(e), cycle + 1);
           if (block >= 0 && block + 2 > entry_claim_max[e])
             entry_claim_max[e] = block + 2;
+          later = beat_block_end(entry_half(e), entry_claim_max[e]);
+          if (later >= 0 && later + 2 > entry_claim_max[e])
+            entry_claim_max[e] = later + 2;
           if (!loose && !entry_cancel[e] && !older_cancelled)
             bound_claim(q, previous_max, block);
         end
@@ -876,6 +892,9 @@ module l1d_store_model #(
         latest = larger(latest, earliest);
         if (block >= 0)
           latest = larger(latest, block + 2);
+        later = beat_block_end(entry_half(e), latest);
+        if (later >= 0)
+          latest = larger(latest, later + 2);
       end
       entry_claim_min[e] = earliest;
       entry_claim_max[e] = latest;
@@ -1721,6 +1740,8 @@ module l1d_store_model #(
       evict_known[n] = frame_known[frame][32 * evict_beat +: 32];
       evict_start[n] = id >= 0 ? line_head[id] : -1;
       evict_open[n] = frame_open[frame];
+      evict_reset[n] = frame_reset[frame];
+      evict_images[n] = frame_images[frame];
       for (int k = 0; k < IMAGES; k++) begin
         evict_image[n][k] = frame_image[frame][k][256 * evict_beat +: 256];
         evict_image_known[n][k] = frame_image_known[frame][k][32 * evict_beat +: 32];
@@ -1767,10 +1788,25 @@ module l1d_store_model #(
     int frame = evict_frame[n];
     evictions_checked++;
     beat_until[evict_beat_slot[n]] = smaller(beat_until[evict_beat_slot[n]], cycle);
-    if (!evict_open[n] || !frame_open[frame]) begin
+    if (!evict_open[n]) begin
       if (!chain_matches(n, evict_base[n], evict_known[n]))
         fail($sformatf("eviction of set %0d way %0d beat %0d accepted in cycle %0d: data %h, expected %h (known %h)",
                        frame % 64, frame / 64, evict_half[n], evict_accept[n], evict_rdata, evict_base[n], evict_known[n]));
+      return;
+    end
+
+    // A beat taken while the frame was undecided is judged against the images of that time,
+    // even when an earlier beat has settled the frame since.
+    if (!frame_open[frame] || frame_reset[frame] != evict_reset[n]) begin
+      bit matched = 0;
+      if (frame_reset[frame] == evict_reset[n])
+        matched = chain_matches(n, evict_image[n][frame_chosen[frame]], evict_image_known[n][frame_chosen[frame]]);
+      else
+        for (int k = 0; k < evict_images[n]; k++)
+          matched |= chain_matches(n, evict_image[n][k], evict_image_known[n][k]);
+      if (!matched)
+        fail($sformatf("eviction of set %0d way %0d beat %0d accepted in cycle %0d: data %h is not the line that the frame settled on (%h)",
+                       frame % 64, frame / 64, evict_half[n], evict_accept[n], evict_rdata, evict_image[n][frame_chosen[frame]]));
       return;
     end
 
@@ -1783,11 +1819,13 @@ module l1d_store_model #(
                      frame % 64, frame / 64, evict_half[n], evict_rdata, frame_images[frame] - 1,
                      evict_image[n][0], evict_image[n][frame_images[frame] - 1]));
       frame_open[frame] = 0;
+      frame_chosen[frame] = 0;
     end else if ($countones(frame_alive[frame]) == 1) begin
       for (int k = 0; k < frame_images[frame]; k++)
         if (frame_alive[frame][k]) begin
           frame_data[frame] = frame_image[frame][k];
           frame_known[frame] = frame_image_known[frame][k];
+          frame_chosen[frame] = k;
         end
       frame_open[frame] = 0;
       if (frame_line[frame] >= 0)
@@ -1881,6 +1919,27 @@ module l1d_store_model #(
   endfunction
 
   // RESETS
+  function automatic void merge_images(int frame);
+    logic [511:0] first;
+    logic [63:0] agreed = '1;
+    bit found = 0;
+    for (int k = 0; k < frame_images[frame]; k++) begin
+      if (!frame_alive[frame][k])
+        continue;
+      if (!found)
+        first = frame_image[frame][k];
+      found = 1;
+      agreed &= frame_image_known[frame][k];
+      for (int j = 0; j < 64; j++)
+        if (frame_image[frame][k][8 * j +: 8] != first[8 * j +: 8])
+          agreed[j] = 1'b0;
+    end
+    frame_image[frame][0] = first;
+    frame_image_known[frame][0] = agreed;
+    frame_images[frame] = 1;
+    frame_alive[frame] = 1;
+  endfunction
+
   function automatic void open_frame(int order);
     int e = slot(order);
     int frame = entry_frame[e];
@@ -1891,6 +1950,12 @@ module l1d_store_model #(
       frame_images[frame] = 1;
       frame_alive[frame] = 1;
     end
+
+    // A frame left undecided by an earlier reset is cut again, and the two cuts are
+    // independent. Its surviving images therefore become image 0, known only where they agree.
+    if (frame_open[frame] && frame_reset[frame] != core_resets)
+      merge_images(frame);
+    frame_reset[frame] = core_resets;
     frame_open[frame] = 1;
     if (frame_images[frame] >= IMAGES)
       return;

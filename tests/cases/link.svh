@@ -261,6 +261,40 @@
     configure(8, 8, 24);
   endtask
 
+  // URGENT FILL BEAT BESIDE A STARVING HEAD
+  // Pipe 0 keeps the head's half busy, so the head waits below the low watermark until its
+  // ninth cycle as owned head. Pipe 1 keeps one bank of the fill beat's half busy, so the beat
+  // becomes urgent about then. The beat holds off the claim only when it needs the head's half.
+  task automatic urgent_fill_beside_starving_head();
+    int entry;
+    bit generation;
+    int grant;
+
+    configure(8, 4, 12);
+    for (int same = 0; same < 2; same++)
+      for (int delay = 1; delay <= 4; delay++) begin
+        longint line = LOW + 48 + longint'(4 * same + delay - 1);
+        longint filled = (same == 1 ? LOW : HIGH) + 3;
+        hold_line[line] = 1;
+        store_one(line, 0, 16'hffff, 0);
+        take_over_request(line, entry, generation, 40);
+        grant = tb_cycle + 6;
+        for (int t = grant - 4; t < grant + 30; t++) begin
+          load(0, LOW + 1, 2, 16'hffff, t);
+          load(1, filled - 2, 0, 16'hffff, t);
+        end
+        grant_by_hand(grant, entry, generation, frame_for(line));
+        push_fresh_fill(frame_for(filled), 0, grant + delay);
+        $display("cases: grant of a half 0 head in cycle %0d, fill beat of half %0d from cycle %0d",
+                 grant, 1 - same, grant + delay);
+        hold_line.delete(line);
+        wait_fill_accepted(40);
+        wait_cycles(30);
+        wait_empty(100);
+      end
+    configure(8, 8, 24);
+  endtask
+
   task automatic test_link();
     random_setup(34'h2_9380_0000, 8);
     foreach (pool[i])
@@ -281,5 +315,6 @@
     reset_in_drain(LOW + 32);
     claim_below_low();
     claim_beside_urgent_fill();
+    urgent_fill_beside_starving_head();
     hold_lines_on = 0;
   endtask

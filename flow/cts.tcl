@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $leaves] leaf buffers of core_clk for [llength $macro_clock_pins] macro clock pins"
 
-set macro_clock_buffer_offset 4.0
+set macro_clock_buffer_offset [ord::microns_to_dbu 4.0]
 set macro_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 foreach iterm $macro_clock_pins {

@@ -65,7 +65,7 @@
       "+test=ahb",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=random +seed=1",
+      "+test=random +seed=9",
       "+test=cases"
     ]
   },

@@ -131,12 +131,14 @@ proc place_edge {edge patterns start end} {
   set die_top [ord::dbu_to_microns [$die yMax]]
   set position [expr {$start + ($end - $start - $step * ($count - 1)) / 2}]
   set position [expr {floor(($position - $offset) / $pitch) * $pitch + $offset}]
+  # A pin is placed by its centre, so it stands half its length inside the edge to stay within the die.
+  set inset 0.120
   foreach name $pins {
     switch $edge {
-      west { set location [list 0 $position] }
-      east { set location [list $die_right $position] }
-      north { set location [list $position $die_top] }
-      south { set location [list $position 0] }
+      west { set location [list $inset $position] }
+      east { set location [list [expr {$die_right - $inset}] $position] }
+      north { set location [list $position [expr {$die_top - $inset}]] }
+      south { set location [list $position $inset] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     set position [expr {$position + $step}]

@@ -275,7 +275,7 @@ module l1d_store #(
 
   // OWNERSHIP
   logic       request_event;
-  logic [1:0] snoop_loss_count;
+  logic [5:0] snoop_loss_count;
 
   sb_ownership #(
     .ENTRIES     (ENTRIES),
@@ -489,16 +489,16 @@ module l1d_store #(
   );
 
   // EVENT COUNTERS
-  logic [7:0][1:0] increment;
+  logic [7:0][5:0] increment;
 
-  assign increment[0] = accepted_count;
-  assign increment[1] = merged_count;
-  assign increment[2] = opened_count;
-  assign increment[3] = {1'b0, drain_write};
-  assign increment[4] = {1'b0, replay_event[0]} + {1'b0, replay_event[1]};
-  assign increment[5] = {1'b0, request_event};
+  assign increment[0] = 6'(accepted_count);
+  assign increment[1] = 6'(merged_count);
+  assign increment[2] = 6'(opened_count);
+  assign increment[3] = 6'(drain_write);
+  assign increment[4] = 6'(replay_event[0]) + 6'(replay_event[1]);
+  assign increment[5] = 6'(request_event);
   assign increment[6] = snoop_loss_count;
-  assign increment[7] = {1'b0, ready_low};
+  assign increment[7] = 6'(ready_low);
 
   sb_event_counters u_counters (
     .clk       (core_clk),

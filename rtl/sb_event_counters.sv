@@ -3,13 +3,13 @@ module sb_event_counters (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
-  input  logic [7:0][1:0] increment,      // 0 to 2 events per counter and cycle
+  input  logic [7:0][5:0] increment,      // events per counter and cycle
   output logic [255:0]  counts            // counter 7 in the top word
 );
 
   // INCREMENT REGISTER
   // Events are counted one cycle late, which keeps the event logic off the adders and gates.
-  logic [7:0][1:0] increment_q;
+  logic [7:0][5:0] increment_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -25,7 +25,7 @@ module sb_event_counters (
     logic        counter_clock;
     logic [31:0] count_q;
 
-    assign enable = increment_q[counter] != 2'd0 || !rst_n;
+    assign enable = increment_q[counter] != 6'd0 || !rst_n;
 
     clock_gate u_gate (
       .clk         (clk),

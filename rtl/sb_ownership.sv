@@ -48,7 +48,7 @@ module sb_ownership #(
 
   // EVENTS
   output logic                       request_event,
-  output logic [1:0]                 snoop_loss_count   // saturates at two
+  output logic [5:0]                 snoop_loss_count
 );
 
   localparam logic [1:0] IDLE      = 2'd0;
@@ -295,29 +295,11 @@ module sb_ownership #(
   end
 
   // SNOOP LOSS COUNT
-  // Pairwise tree that tells whether one or more than one entry lost its line.
-  localparam int LEAVES = 1 << LEVELS;
-
-  logic [LEVELS:0][LEAVES-1:0] any_tree;
-  logic [LEVELS:0][LEAVES-1:0] multiple_tree;
-
-  assign any_tree[0] = LEAVES'(snoop);
-  assign multiple_tree[0] = '0;
-
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_tree
-    for (genvar node = 0; node < LEAVES; node++) begin : g_node
-      if (node < (LEAVES >> level)) begin : g_join
-        assign any_tree[level][node] = any_tree[level-1][2*node] | any_tree[level-1][2*node+1];
-        assign multiple_tree[level][node] = multiple_tree[level-1][2*node]
-                                          | multiple_tree[level-1][2*node+1]
-                                          | (any_tree[level-1][2*node] & any_tree[level-1][2*node+1]);
-      end else begin : g_unused
-        assign any_tree[level][node] = 1'b0;
-        assign multiple_tree[level][node] = 1'b0;
-      end
+  always_comb begin
+    snoop_loss_count = '0;
+    for (int row = 0; row < ENTRIES; row++) begin
+      snoop_loss_count = snoop_loss_count + 6'(snoop[row]);
     end
   end
-
-  assign snoop_loss_count = multiple_tree[LEVELS][0] ? 2'd2 : {1'b0, any_tree[LEVELS][0]};
 
 endmodule

@@ -295,11 +295,29 @@ module sb_ownership #(
   end
 
   // SNOOP LOSS COUNT
-  always_comb begin
-    snoop_loss_count = '0;
-    for (int row = 0; row < ENTRIES; row++) begin
-      snoop_loss_count = snoop_loss_count + 6'(snoop[row]);
+  // Pairwise adder tree, since a running sum over the rows would be a chain of ENTRIES adders.
+  localparam int LEAVES = 1 << LEVELS;
+
+  logic [LEVELS:0][LEAVES-1:0][5:0] loss_tree;
+
+  for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
+    if (leaf < ENTRIES) begin : g_entry
+      assign loss_tree[0][leaf] = 6'(snoop[leaf]);
+    end else begin : g_empty
+      assign loss_tree[0][leaf] = '0;
     end
   end
+
+  for (genvar level = 1; level <= LEVELS; level++) begin : g_sum
+    for (genvar node = 0; node < LEAVES; node++) begin : g_node
+      if (node < (LEAVES >> level)) begin : g_join
+        assign loss_tree[level][node] = loss_tree[level-1][2*node] + loss_tree[level-1][2*node+1];
+      end else begin : g_unused
+        assign loss_tree[level][node] = '0;
+      end
+    end
+  end
+
+  assign snoop_loss_count = loss_tree[LEVELS][0];
 
 endmodule

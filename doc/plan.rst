@@ -171,15 +171,27 @@ Clocks, resets and test
 
 - The modes are ``func``, ``capture`` (``test_mode`` 1, ``scan_en`` 0) and ``shift`` (``test_mode`` 1,
   ``scan_en`` 1). Uncertainty is 32 ps for setup and 8 ps for hold in every mode.
-- Each reset is asserted asynchronously and released through a two-flop synchronizer. All other flops take
-  the synchronized reset synchronously, because ASAP7 scan flops have no reset pin. In test mode the
-  synchronizers are bypassed so that the ports control reset.
+- Each reset is asserted asynchronously and released through a two-flop synchronizer, followed by two
+  plain flops so that both edges of the domain reset are timed. All other flops take the retimed reset
+  synchronously, because ASAP7 scan flops have no reset pin. In test mode the synchronizers are bypassed
+  so that the ports control reset.
 - Clock gates are ``clock_gate`` instances around the ASAP7 ICG cell, with the test enable on ``scan_en``.
   Every entry row, every wide pipeline register and the counters are gated.
 - Full scan in 16 chains. No chain mixes the two clocks, so no lockup latch is needed, and the core chains
   are balanced within 10%.
 - Crossings are the configuration and snapshot handshakes, the reset synchronizers and the fabric reset into
   the link reset. Each has a bounded delay in the constraints and no hold check.
+
+Clock tree budgets
+------------------
+
+The tree of each clock is judged at its register and SRAM clock pins at the slow and fast corners by
+``make check-layout``:
+
+- skew at most 10% of the period (107 ps for ``core_clk``, 250 ps for ``fabric_clk``), because the
+  longest paths and the merge loop were sized with about a tenth of the cycle spare;
+- insertion delay at most 450 ps at the latest sink. Each 100 ps of tree outside the common path costs
+  about 10 ps of setup through the 5% derates on both sides.
 
 Port budgets
 ------------

@@ -12,7 +12,9 @@ set_wire_rc -clock -layer $clock_layer
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file [stage_file route congestion.rpt] -verbose
+# The first run overflowed where the macros' pins stand inside gcells that the macros block, and the
+# rip-up passes ran for an hour, so the router stops after ten and detailed routing takes the rest.
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file [stage_file route congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay min_max -group_path_count 1 -format end
 report_tns
@@ -24,7 +26,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file [stage_file route congestion_repaired.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [stage_file route congestion_repaired.rpt]
 estimate_parasitics -global_routing
 puts "repair done at [clock format [clock seconds] -format %T]"
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > [stage_file route grt_setup.rpt]

@@ -126,5 +126,5 @@ set hold_margin 10
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
-set route_adjustment 0.25
+set route_adjustment 0.10
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -53,12 +53,10 @@ module sb_entry_table #(
   localparam logic [1:0] OWNED     = 2'd3;
 
   // ROW SELECT
-  // The row selects are kept as nets, so that the late merge decision reaches each row once and then
-  // fans out locally. Without them synthesis shared merge terms between distant rows over long wires.
-  (* keep *) logic [ENTRIES-1:0] hit0;
-  (* keep *) logic [ENTRIES-1:0] hit1;
-  (* keep *) logic [ENTRIES-1:0] row_write;
-  (* keep *) logic [ENTRIES-1:0] row_open;
+  logic [ENTRIES-1:0] hit0;
+  logic [ENTRIES-1:0] hit1;
+  logic [ENTRIES-1:0] row_write;
+  logic [ENTRIES-1:0] row_open;
   logic [63:0]        bytes0;
   logic [63:0]        bytes1;
 

@@ -295,14 +295,23 @@ module sb_ownership #(
   end
 
   // SNOOP LOSS COUNT
-  // Pairwise adder tree, since a running sum over the rows would be a chain of ENTRIES adders.
+  // The losses are registered before they are counted, because the snoop match and a count over
+  // every row did not fit in one cycle. The counter therefore follows one cycle later.
   localparam int LEAVES = 1 << LEVELS;
 
+  logic [ENTRIES-1:0]               snoop_loss;
   logic [LEVELS:0][LEAVES-1:0][5:0] loss_tree;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      snoop_loss <= '0;
+    else
+      snoop_loss <= snoop;
+  end
 
   for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
     if (leaf < ENTRIES) begin : g_entry
-      assign loss_tree[0][leaf] = 6'(snoop[leaf]);
+      assign loss_tree[0][leaf] = 6'(snoop_loss[leaf]);
     end else begin : g_empty
       assign loss_tree[0][leaf] = '0;
     end

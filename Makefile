@@ -12,7 +12,7 @@ check:
 	scripts/run_checks.sh bench place check-floorplan early
 
 bench:
-	signoff run signoff/l1d_store.toml --only lock,design,bench,mutants -j 4 --out build/signoff/bench
+	signoff run signoff/l1d_store.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/bench
 
 early: place
 	signoff run signoff/l1d_store.toml --early build/flow/place/l1d_store.odb --out build/signoff/early

@@ -482,6 +482,10 @@ later claims are cut, so entries drain whole and in order up to the reset. A lin
 holds its old bytes merged with the entries that drained before each of them. A store accepted in those
 cycles is lost with the other buffered stores.
 
+With ``test_mode`` high the synchronizers and their retiming flops of both domains are bypassed. A domain's
+registers then take the reset at every edge at which its port is low and leave it at the first edge at which
+it is high. Registered ready outputs rise at that edge, and the first transfer can be sampled at the next.
+
 A reset of the core domain alone clears the entries, the ingest registers, the load pipes, the counters and
 the core copy of the configuration. Buffered stores are lost. The data array keeps its contents. The L2 link
 keeps running:

@@ -6,6 +6,7 @@ module l1d_store_model #(
   input logic               core_rst_n,
   input logic               fabric_clk,
   input logic               fabric_rst_n,
+  input logic               test_mode,
 
   // STORES
   input logic [1:0]         store_valid,
@@ -118,6 +119,8 @@ module l1d_store_model #(
   bit core_low = 0;
   int core_low_since = 0;
   int core_release = NEVER;
+  int core_enter = 3;             // first low sample to the reset in the registers
+  int core_leave = 4;             // first high sample to the first transfer taken
   bit core_seen_reset = 0;
   int core_resets = 0;
 
@@ -415,11 +418,11 @@ module l1d_store_model #(
   endfunction
 
   function automatic bit running(int t);
-    return core_seen_reset && !core_low && core_release != NEVER && t >= core_release + 4;
+    return core_seen_reset && !core_low && core_release != NEVER && t >= core_release + core_leave;
   endfunction
 
   function automatic bit judged();
-    return core_seen_reset && !(core_low && cycle < core_low_since + 3);
+    return core_seen_reset && !(core_low && cycle < core_low_since + core_enter);
   endfunction
 
   function automatic bit link_running(int t);
@@ -1841,7 +1844,7 @@ module l1d_store_model #(
     int straddle_count = 0;
     if (!judged())
       return;
-    if (core_low || cycle < core_release + 5) begin
+    if (core_low || cycle < core_release + core_leave + 1) begin
       if (!sb_empty)
         fail("sb_empty low during a core reset");
       return;
@@ -1889,7 +1892,7 @@ module l1d_store_model #(
       return;
     if (store_ready[1] != store_ready[0])
       fail($sformatf("st1_ready %0d differs from st0_ready %0d", store_ready[1], store_ready[0]));
-    if (core_low || cycle < core_release + 5) begin
+    if (core_low || cycle < core_release + core_leave + 1) begin
       if (store_ready[0])
         fail("st0_ready high while the core domain is in reset");
       if (!core_low && cycle >= core_release + 1)
@@ -1898,7 +1901,7 @@ module l1d_store_model #(
     end
     if (!store_ready[0])
       add_event(7, cycle + 1, cycle + 2);
-    must_high = !loose && cycle >= core_release + 6 && last_handshake <= cycle - 5 && placed_count == store_count;
+    must_high = !loose && cycle >= core_release + core_leave + 2 && last_handshake <= cycle - 5 && placed_count == store_count;
     for (int q = larger(0, entry_alloc - entries - 24); q < entry_alloc && must_high; q++) begin
       int e = slot(q);
       if (entry_state[e] != CLEARED && free_latest(e) > cycle - 2)
@@ -2326,13 +2329,15 @@ module l1d_store_model #(
         core_low = 1;
         core_low_since = cycle;
         core_release = NEVER;
+        core_enter = test_mode ? 1 : 3;
         clear_core();
       end
-      if (cycle >= core_low_since + 3)
+      if (cycle >= core_low_since + core_enter)
         core_seen_reset = 1;
     end else if (core_low) begin
       core_low = 0;
       core_release = cycle;
+      core_leave = test_mode ? 0 : 4;
     end
     if (!core_rst_n && !fabric_rst_n) begin
       if (!link_low) begin
@@ -2354,7 +2359,7 @@ module l1d_store_model #(
     if (core_seen_reset && core_low && !judged() && own_req_valid && link_running(cycle))
       take_late_request();
     if (judged()) begin
-      if ((core_low || cycle < core_release + 5) && own_req_valid)
+      if ((core_low || cycle < core_release + core_leave + 1) && own_req_valid)
         fail("own_req_valid high while the core domain is in reset");
       else
         check_request();

@@ -262,6 +262,13 @@
       ahb_read(8'(32 + 4 * i), value);
   endtask
 
+  // one counter from a new snapshot
+  task automatic snapshot_count(int number, output logic [31:0] value);
+    ahb_write(8'h04, 32'h1);
+    read_counters();
+    ahb_read(8'(32 + 4 * number), value);
+  endtask
+
   // Each status read is followed at once by a snapshot request, so a new snapshot starts in
   // the cycle after one is seen to end.
   task automatic snapshot_twice();

@@ -12,6 +12,7 @@ module l1d_store_tb;
   logic fabric_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic fabric_rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -94,7 +95,7 @@ module l1d_store_tb;
     .core_rst_n    (core_rst_n),
     .fabric_clk    (fabric_clk),
     .fabric_rst_n  (fabric_rst_n),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (16'h0000),
     .scan_out      (scan_out),
@@ -168,6 +169,7 @@ module l1d_store_tb;
     .core_rst_n      (core_rst_n),
     .fabric_clk      (fabric_clk),
     .fabric_rst_n    (fabric_rst_n),
+    .test_mode       (test_mode),
     .store_valid     ({st1_valid, st0_valid}),
     .store_ready     ({st1_ready, st0_ready}),
     .store_address   ({st1_addr, st0_addr}),

@@ -113,4 +113,22 @@
     wait_cycles(10);
     snapshot_twice();
     wait_cycles(400);
+
+    // COUNT READS RIGHT BEHIND EACH STATUS READ
+    // the first COUNT4 read after SNAP_BUSY falls must give the new copy
+    for (int t = tb_cycle + 2; t < tb_cycle + 600; t++) begin
+      load(0, BASE + 16, 0, 16'hffff, t);
+      load(1, BASE + 17, 0, 16'hffff, t);
+    end
+    wait_cycles(10);
+    for (int round = 0; round < 3; round++) begin
+      ahb_post(1, 8'h04, 32'h1, 3'd2, 0, 2'b10);
+      for (int i = 0; i < 16; i++) begin
+        ahb_post(0, 8'h10, 32'd0, 3'd2, 0, 2'b10);
+        ahb_post(0, 8'h30, 32'd0, 3'd2, 0, 2'b10);
+      end
+      ahb_settle(120);
+      wait_fabric(5 + round);
+    end
+    wait_cycles(400);
   endtask

@@ -104,6 +104,59 @@
         hold_line.delete(line);
         wait_empty(200);
       end
+
+    // A SNOOP AT THE CLAIM OF THE SECOND OF TWO DRAINS IN A ROW
+    for (int offset = -2; offset <= 1; offset++) begin
+      longint first = BASE + 30 + longint'(2 * (offset + 2));
+      longint second = first + 1;
+      int first_entry;
+      bit first_generation;
+      hold_line[first] = 1;
+      hold_line[second] = 1;
+      store_one(first, 0, 16'hffff, 0);
+      store_one(second, 2, 16'hffff, 0);
+      take_over_request(first, first_entry, first_generation, 40);
+      take_over_request(second, entry, generation, 40);
+      claim = tb_cycle + 8;
+      grant_by_hand(claim - 4, entry, generation, frame_for(second));
+      grant_by_hand(claim - 2, first_entry, first_generation, frame_for(first));
+      snoop(second, claim + 2 + offset);
+      $display("drain: claims expected in cycles %0d and %0d, snoop of the second in cycle %0d", claim, claim + 2, claim + 2 + offset);
+      wait_until(claim + 16);
+      evict_line(second);
+      wait_evictions(60);
+      hold_line.delete(first);
+      hold_line.delete(second);
+      wait_empty(200);
+    end
+
+    // A SNOOP AT THE CLAIM OF A HEAD WHOSE LINE IS ALSO IN A YOUNGER ENTRY
+    for (int offset = -2; offset <= 1; offset++) begin
+      longint line = BASE + 50 + longint'(offset + 2);
+      longint other = BASE + 56 + longint'(offset + 2);
+      int entry_list [3];
+      bit generation_list [3];
+      hold_line[line] = 1;
+      hold_line[other] = 1;
+      store_one(line, 0, 16'hffff, 0);
+      store_one(other, 1, 16'hffff, 0);
+      store_one(line, 3, 16'hffff, 0);
+      take_over_request(line, entry_list[0], generation_list[0], 40);
+      take_over_request(other, entry_list[1], generation_list[1], 40);
+      take_over_request(line, entry_list[2], generation_list[2], 40);
+      claim = tb_cycle + 10;
+      grant_by_hand(claim - 6, entry_list[2], generation_list[2], frame_for(line));
+      grant_by_hand(claim - 4, entry_list[1], generation_list[1], frame_for(other));
+      grant_by_hand(claim - 2, entry_list[0], generation_list[0], frame_for(line));
+      snoop(line, claim + offset);
+      $display("drain: claim expected in cycle %0d, snoop of a line in two entries in cycle %0d", claim, claim + offset);
+      wait_until(claim + 16);
+      hold_line.delete(line);
+      hold_line.delete(other);
+      wait_empty(200);
+      evict_line(line);
+      wait_evictions(60);
+    end
     hold_lines_on = 0;
     configure(8, 8, 24);
   endtask

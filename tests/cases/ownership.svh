@@ -7,6 +7,9 @@
     int grant;
     int first_entry;
     bit first_generation;
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    int requests_before;
 
     for (int i = 0; i < 6; i++) begin
       prefill(BASE + longint'(i));
@@ -67,6 +70,26 @@
     snoop(BASE + 30, tb_cycle + 2);
     wait_cycles(30);
     hold_line.delete(BASE + 20);
+    wait_empty(300);
+
+    // ONE SNOOP TAKES THE LINE FROM THREE ENTRIES
+    // Stores to A, B, A, B, A open three entries of A behind a head that has no grant.
+    hold_line[BASE + 35] = 1;
+    store_one(BASE + 35, 0, 16'hffff, 0);
+    for (int i = 0; i < 5; i++)
+      store_one(BASE + 36 + longint'(i % 2), i % 4, random_mask(), 0);
+    wait_stores_sent(40);
+    wait_cycles(30);
+    snapshot_count(6, lost_before);
+    requests_before = requests_seen;
+    snoop(BASE + 36, tb_cycle + 2);
+    wait_cycles(30);
+    snapshot_count(6, lost_after);
+    if (lost_after - lost_before != 3)
+      model.fail($sformatf("COUNT6 rose by %0d for a snoop of a line held by three owned entries", lost_after - lost_before));
+    if (requests_seen - requests_before != 3)
+      model.fail($sformatf("%0d ownership requests after a snoop of a line held by three entries", requests_seen - requests_before));
+    hold_line.delete(BASE + 35);
     wait_empty(300);
 
     // GRANTS THAT MUST BE DROPPED

@@ -20,7 +20,7 @@ mkdir -p $(FLOW_BUILD)/$(1)
 openroad -no_init -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 || { tail -n 40 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan place cts route finish views gds power-sources check-floorplan place-image FORCE
+.PHONY: synth floorplan pdn scan place cts grt route finish views gds power-sources check-floorplan place-image FORCE
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so a
@@ -40,7 +40,8 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
-$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,grt,flow/grt.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,finish,flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,views,flow/views.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,gds,flow/finish.py))
@@ -52,6 +53,7 @@ pdn: $(FLOW_BUILD)/pdn/$(FLOW_TOP).odb
 scan: $(FLOW_BUILD)/scan/$(FLOW_TOP).odb
 place: $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 cts: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
+grt: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb
 route: $(FLOW_BUILD)/route/$(FLOW_TOP).odb
 finish: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 views: $(FLOW_VIEWS)
@@ -77,7 +79,10 @@ $(FLOW_BUILD)/place/$(FLOW_TOP).odb: $(FLOW_STAMPS)/place.sha $(FLOW_BUILD)/scan
 $(FLOW_BUILD)/cts/$(FLOW_TOP).odb: $(FLOW_STAMPS)/cts.sha $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 	$(call flow_stage,cts)
 
-$(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
+$(FLOW_BUILD)/grt/$(FLOW_TOP).odb: $(FLOW_STAMPS)/grt.sha $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
+	$(call flow_stage,grt)
+
+$(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/grt/$(FLOW_TOP).odb
 	$(call flow_stage,route)
 
 $(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_STAMPS)/finish.sha $(FLOW_BUILD)/route/$(FLOW_TOP).odb

@@ -1,0 +1,51 @@
+source flow/common.tcl
+read_checkpoint cts {slow fast}
+set ::clock_tree_built 1
+# The tree stage wrote the constraints with the port budgets resolved. Measuring the arrivals of
+# 9,000 registers again would take most of an hour.
+read_sdc [stage_file cts $design_name.sdc]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_layer
+
+# CLOCK NET RULES
+# The tree's nets leave the clock tree stage with double spacing. Global routing then spent its passes
+# lifting that rule from a few nets at a time, so the nets take the default rule from the start.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "default rule on $cleared clock nets"
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# The first run overflowed where the macros' pins stand inside gcells that the macros block, and the
+# rip-up passes ran for an hour, so the router stops after ten and detailed routing takes the rest.
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file [stage_file grt congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_checks -path_delay min_max -group_path_count 1 -format end
+report_tns
+
+# REPAIR AFTER GLOBAL ROUTE
+# FLOW_ROUTE_REPAIR=0 leaves repair out, for a first layout whose repair would not end in useful time.
+if {![info exists ::env(FLOW_ROUTE_REPAIR)] || $::env(FLOW_ROUTE_REPAIR)} {
+  puts "repair from [clock format [clock seconds] -format %T]"
+  repair_timing -setup -repair_tns 100 -max_iterations 500
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion -congestion_report_file [stage_file grt congestion_repaired.rpt]
+  estimate_parasitics -global_routing
+  puts "repair done at [clock format [clock seconds] -format %T]"
+}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > [stage_file grt setup.rpt]
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > [stage_file grt hold.rpt]
+report_checks -path_delay min_max -group_path_count 1 -format end
+report_tns
+write_checkpoint grt

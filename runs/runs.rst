@@ -76,7 +76,42 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - \-
      - 22,263
 
-The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it
+   * - :doc:`cts_first`
+     - ce22b44
+     - 42
+     - clock tree
+     - 51,897
+     - -49.6
+     - -3.30
+     - met, 6,895 buffers
+     - \-
+     - \-
+     - 23,579
+   * - cts_second (:doc:`cts_first`)
+     - 99e661d
+     - 42
+     - clock tree
+     - 52,343
+     - -118.8
+     - -6.28
+     - met, 11,536 buffers
+     - \-
+     - \-
+     - 23,777
+   * - :doc:`route_first`
+     - ce22b44
+     - 42
+     - detailed route, first pass
+     - 51,897
+     - -703 (global route)
+     - \-
+     - -187 ps
+     - 2,012
+     - 186,188 after pass 0
+     - \-
+
+From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
+the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it
 decided only what the next run must change.
 
 The run place_ownership has no record of its own. Its worst path was the ownership request scan

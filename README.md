@@ -66,12 +66,11 @@ Closed:
 - the RTL of every unit, frozen at 99e661d;
 - the bench: all twelve runs pass through `signoff run --only lock,design,bench`; mutants 30 of 30 and
   19 of 20; coverage 100% of lines and branches, in CI from the freeze on;
-- the project's own checks: four-state reset simulation, scan shift through all 16 chains on the placed
-  netlist (322, 557 and 556 flops), the reset structure check, the layout check, and the cycle-exact
-  comparison against 690b5d3 (5,001 core and 2,286 fabric cycles, no mismatch, runs/compare_base.rst).
-  Each was seen to fail on a bad input;
-- the flow through synthesis, floorplan, power grid, scan, placement and clock tree, with the stage
-  scripts for global and detailed routing, the final database, GDS and the hand-off views written.
+- the project's own checks: four-state reset simulation, scan shift through all 16 chains on the
+  placed netlist of ce22b44 (chains of 322, 557 and 556 flops), the reset structure check, the layout
+  check, and the cycle-exact comparison against 690b5d3 (5,001 core and 2,286 fabric cycles, no
+  mismatch, runs/compare_base.rst). Each was seen to fail on a bad input;
+- the flow through synthesis, floorplan, power grid, scan, placement, clock tree and global routing.
 
 Open:
 
@@ -83,7 +82,8 @@ Open:
   (runs/cts_first.rst). The scan chains must be stitched again after the tree, in leaf order, and the SRAM
   clock buffers driven from a buffer at the macro;
 - the GDS, the hand-off views and the first full `signoff run`, with its pending rows and
-  runs/signoff.csv. The make targets exist but have not run on a routed database;
+  runs/signoff.csv. The scripts for the final database, GDS and views (`flow/finish.tcl`,
+  `flow/finish.py`, `flow/views.tcl`) exist but have not run on a routed database;
 - the IR drop;
 - the snoop-hold ECO revision;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),

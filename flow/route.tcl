@@ -7,9 +7,14 @@ repair_antennas -iterations 5 -ratio_margin 20
 check_antennas
 
 # DETAILED ROUTE
+# FLOW_DROUTE_ITERATIONS bounds the router's passes, for a first layout that is still congested.
+set droute_iterations 64
+if {[info exists ::env(FLOW_DROUTE_ITERATIONS)]} {
+  set droute_iterations $::env(FLOW_DROUTE_ITERATIONS)
+}
 puts "detailed route from [clock format [clock seconds] -format %T]"
 detailed_route -output_drc [stage_file route drc.rpt] \
-  -droute_end_iter 64 \
+  -droute_end_iter $droute_iterations \
   -verbose 1
 puts "detailed route done at [clock format [clock seconds] -format %T]"
 check_antennas -report_file [stage_file route antenna.rpt]

@@ -44,8 +44,8 @@ and at 20.8 GB::
   [INFO DRT-0199]   Number of violations = 186188.
 
 The count rose steeply from 30% of the pass on, as the router reached the bank columns, which matches the
-overflow map of global routing. More passes cannot repair a layout this crowded, and the detailed route had
-not ended when this record was written.
+overflow map of global routing. More passes cannot repair a layout this crowded, so the stage was stopped
+during its second pass.
 
 What went unchecked
 -------------------

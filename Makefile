@@ -1,7 +1,7 @@
 NUM_THREADS ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: all check bench early signoff clean
+.PHONY: all check bench early signoff signoff-run sim-scan-final clean
 
 all: place
 
@@ -18,8 +18,15 @@ early: place
 	signoff run signoff/l1d_store.toml --early build/flow/place/l1d_store.odb --out build/signoff/early
 
 # FULL SIGN-OFF
+# The project's own checks run after sign-off on the final netlist and layout, and every one is counted.
 signoff: gds views
-	signoff run signoff/l1d_store.toml --out build/signoff/full
+	scripts/run_checks.sh signoff-run sim-reset sim-scan-final check-layout check-resets
+
+signoff-run: gds views
+	signoff run signoff/l1d_store.toml --out build/signoff/full --record -j 8
+
+sim-scan-final:
+	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(FLOW_BUILD)/final/l1d_store.v SCAN_CHAINS=$(FLOW_BUILD)/cts/chains.txt
 
 clean:
 	rm -rf build/*

@@ -63,6 +63,7 @@ puts "[llength $leaves] leaf buffers of core_clk for [llength $macro_clock_pins]
 
 set macro_clock_buffer_offset [ord::microns_to_dbu 4.0]
 set macro_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macro_leaf [dict create]
 set index 0
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found x y
@@ -78,6 +79,7 @@ foreach iterm $macro_clock_pins {
   }
   set feed [[$best findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
+  dict set macro_leaf $buffer $best
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -94,6 +96,120 @@ foreach iterm $macro_clock_pins {
 }
 detailed_placement
 
+# SCAN ORDER BY CLOCK LEAF
+# Chains were stitched by location before the tree, so neighbours often hang on different leaves and
+# every such link needed hold buffers. Each chain keeps its flops, and its flops are regrouped by leaf,
+# leaves in order of their first flop in the old chain. A synchronizer's second stage stays behind its first.
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set next [scan_successor [[$inst findITerm Y] getNet]]
+      if {$next ne "NULL"} {
+        return $next
+      }
+    }
+  }
+  return "NULL"
+}
+
+# The port buffers stand between the ports and the chain ends.
+proc scan_tail_sinks {net port} {
+  if {[lsearch [$net getBTerms] $port] >= 0} {
+    return [list $port]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[llength [scan_tail_sinks [[$inst findITerm Y] getNet] $port]] > 0} {
+        return [list $iterm]
+      }
+    }
+  }
+  return {}
+}
+
+set relinked 0
+set chain_report [open [stage_file cts chains.txt] w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port_out [$block findBTerm "scan_out\[$chain\]"]
+  set flops {}
+  while {[set flop [scan_successor $net]] ne "NULL"} {
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  set tail_sinks [scan_tail_sinks $net $port_out]
+  if {[llength $tail_sinks] == 0} {
+    error "scan chain $chain does not end on its output"
+  }
+
+  set units {}
+  set unit_of_leaf [dict create]
+  set leaves {}
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    set flop [lindex $flops $index]
+    set unit [list $flop]
+    if {[string match $sync_first_stage [$flop getName]]} {
+      incr index
+      lappend unit [lindex $flops $index]
+    }
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {![dict exists $unit_of_leaf $leaf]} {
+      lappend leaves $leaf
+      dict set unit_of_leaf $leaf {}
+    }
+    dict lappend unit_of_leaf $leaf $unit
+  }
+  set order {}
+  foreach leaf $leaves {
+    foreach unit [dict get $unit_of_leaf $leaf] {
+      lappend order {*}$unit
+    }
+  }
+
+  set tail_net $net
+  set net [[[lindex $flops 0] findITerm SI] getNet]
+  foreach flop $order {
+    set scan_input [$flop findITerm SI]
+    if {[$scan_input getNet] ne $net} {
+      $scan_input disconnect
+      $scan_input connect $net
+      incr relinked
+    }
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$net ne $tail_net} {
+    foreach sink $tail_sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+  }
+  puts $chain_report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+}
+close $chain_report
+puts "scan inputs relinked: $relinked"
+
+# Buffers left driving nothing after the relink
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "unloaded buffers removed: $removed"
+
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean arrival at the registers once the tree exists.
 set ::clock_tree_built 1
@@ -102,6 +218,79 @@ puts "constraints from [clock format [clock seconds] -format %T]"
 read_constraints
 puts "constraints read at [clock format [clock seconds] -format %T]"
 set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+
+# MACRO CLOCK TAPS
+# Fed from a leaf's input net, the banks saw the clock 107 to 136 ps after the fill registers that feed
+# them, and hold repair filled those paths at the macro pins. Each macro buffer moves up the tree to the
+# tap that brings its pin closest to macro_lead ahead of the registers on its leaf. Flop to macro paths
+# give up that much setup, and macro to macro paths lose nothing.
+set macro_lead 25.0
+# Latest arrival of the rising core_clk edge at a pin at the slow corner, in ps
+proc pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  sta::with_output_to_variable text [list report_arrival -scene slow $name]
+  set latest ""
+  foreach {match late} [regexp -all -inline {\(core_clk \^\) r [-\d.]+:([-\d.]+)} $text] {
+    if {$latest eq "" || $late > $latest} {
+      set latest $late
+    }
+  }
+  if {$latest eq ""} {
+    error "no core_clk arrival at $name: $text"
+  }
+  return $latest
+}
+
+set retapped 0
+dict for {buffer leaf} $macro_leaf {
+  set macro_pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      set macro_pin $iterm
+    }
+  }
+  set register_pin ""
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set register_pin $iterm
+      break
+    }
+  }
+  set tap [[$buffer findITerm A] getNet]
+  set tap_driver [$tap getFirstOutput]
+  set through [expr {[pin_arrival $macro_pin] - [pin_arrival $tap_driver]}]
+  set target [expr {[pin_arrival $register_pin] - $macro_lead}]
+  set best $tap
+  set best_error [expr {abs([pin_arrival $tap_driver] + $through - $target)}]
+  set net $tap
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    set upper_driver [$net getFirstOutput]
+    if {$upper_driver eq "NULL"} {
+      break
+    }
+    set error [expr {abs([pin_arrival $upper_driver] + $through - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne $tap} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    incr retapped
+  }
+}
+puts "macro clock buffers moved up the tree: $retapped of [dict size $macro_leaf]"
 estimate_parasitics -placement
 
 # REPAIR

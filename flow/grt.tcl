@@ -36,7 +36,9 @@ report_tns
 if {![info exists ::env(FLOW_ROUTE_REPAIR)] || $::env(FLOW_ROUTE_REPAIR)} {
   puts "repair from [clock format [clock seconds] -format %T]"
   repair_timing -setup -repair_tns 100 -max_iterations 500
-  repair_timing -hold -hold_margin $hold_margin
+  # Unbounded, hold repair after the first global route had not ended after 85 minutes. The tree stage
+  # has already repaired hold with placement parasitics, so this pass only mends what routing moved.
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3
   detailed_placement
   check_placement
   global_route -start_incremental

@@ -20,7 +20,7 @@ mkdir -p $(FLOW_BUILD)/$(1)
 openroad -no_init -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 || { tail -n 40 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan place cts grt route finish views gds power-sources check-floorplan place-image FORCE
+.PHONY: synth floorplan pdn scan place cts grt route finish views gds power-sources check-floorplan place-image layout-image FORCE
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so a
@@ -107,6 +107,11 @@ check-floorplan: $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 place-image: $(FLOW_BUILD)/place.png
+
+layout-image: $(FLOW_BUILD)/layout.png
+
+$(FLOW_BUILD)/layout.png: flow/layout_image.py $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/final/$(FLOW_TOP).gds $@
 
 $(FLOW_BUILD)/place.png: flow/image.py $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/place/$(FLOW_TOP).def $@

@@ -1,10 +1,11 @@
 Floorplan trials at global route
 ================================
 
-The first routed layout (:doc:`route_first`) overflowed in global routing, so two floorplan changes were
-tried on the frozen RTL (99e661d) and judged by the global router's first pass on the placed design, before
-the clock tree. Each row is one placement, routed with the layer adjustment of 0.10 and no rip-up passes,
-so the overflow counts gcells of the first pattern route.
+The first routed layout (:doc:`route_first`) overflowed in global routing, so three floorplan changes were
+tried on the frozen RTL (99e661d). The first two were judged by the global router's first pass on the
+placed design, before the clock tree. Each column is one placement, routed with the layer adjustment of
+0.10 and no rip-up passes, so the overflow counts gcells of the first pattern route. The base placement
+is the one that the second layout (:doc:`layout_second`) carried on.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +57,46 @@ beat.
 Lowering the placement density spread the load-pipe logic into the rows above and below the bank array and
 moved the overflow there, and cost 25 ps of WNS. A 16 um gap between the bank rows gave the buses a
 horizontal channel, but the placer filled it, and M4 overflowed along the whole entry RAM column and at the
-gap's mouths. Neither trial beat the base, so the floorplan stays as it was and the next layout goes on
-from place_final with fewer cells at the macro pins (fewer hold buffers).
+gap's mouths. Neither trial beat the base, so the floorplan stayed as it was for the second layout.
+
+Gaps between the entry RAMs
+---------------------------
+
+The global route of the second layout showed the overflow over the two abutting entry RAM columns, which
+only M6 crosses over 112 um of height. A third trial (lane_gap_4) left 4 um between the lanes of each
+column, wholly inside the macros' halos, so that M2 and M4 pass between them. It was taken through the
+clock tree and global routing (ten passes, no repair) at ``NUM_THREADS=5``, beside the second layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (layout_second)
+     - lane_gap_4
+   * - WNS after placement
+     - -4.95 ps
+     - -11.3 ps
+   * - first-pass overflow before the tree
+     - 36,625
+     - 36,248
+   * - hold buffers after the tree
+     - 8,831
+     - 2,804
+   * - setup WNS / TNS after the tree
+     - -175.2 ps / -25.95 ns
+     - -87.2 ps / -47.7 ns
+   * - overflow after ten passes
+     - 4,710
+     - 12,373
+   * - setup WNS at global route
+     - -627.4 ps
+     - -661.5 ps
+
+The gaps emptied the overflow over the columns, but the taller columns pushed the load pipes' logic
+together south-west of them (x 0 to 60 um, y 30 to 80 um), and global routing overflowed three times
+as much there. The trial did show how much the clock tree depends on the placement: the same tree script
+needed a third of the hold buffers. Both point at the same next step, room for the load pipes west of
+the entry RAMs, which the outline fixed at RTL freeze leaves only by moving the array.
 
 What went unchecked
 -------------------

@@ -109,7 +109,10 @@ module scan_check;
       if (length[chain] > longest)
         longest = length[chain];
     end
+    // The two values ahead of the marker must be zeros, or they lengthen its run of ones and the
+    // marker is seen early. With a longest chain of 560 it was seen two shifts early on every chain.
     marker_at = longest + 8;
+    marker_at += (6 - marker_at % 4) % 4;
   end
 
   // PATTERN

@@ -146,6 +146,13 @@ beside it (79 wires) and that lane's read data toward the load pipes (64), 143 w
 tracks of one macro. The east column carries the west lane's read data toward the drain (64 wires), 17%.
 The load words cross the columns only where they cannot pass the 28 um left above and below them.
 
+The global route of layout_second (runs/layout_second.rst) bears out the bank rows and not the entry RAM
+columns. No overflow stands over the bank channels, and M6 is 52% used over the whole core. Most of the
+4,710 overflowing gcells stand over the two entry RAM columns and in the load pipes' logic south-west of
+them, where the traffic that cannot cross the columns goes round their south end. Gaps between the lanes
+emptied the columns but crowded the load pipes further (runs/floorplan_trials.rst), so the west region is
+too small for the load pipes at this outline.
+
 Pins
 ----
 

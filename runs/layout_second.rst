@@ -92,3 +92,19 @@ endpoints, TNS -1,600.8 ns). The path from ``snoop_line[17]`` spends 471 ps in o
 ps in the last wire to the bank pin, both detours around the overflow. Worst hold is -46.3 ps on a scan
 input. Setup repair after global routing had not printed its first progress line after 16 minutes, so it
 was stopped and this layout was routed without repair (``FLOW_ROUTE_REPAIR=0``).
+
+Detailed routing
+----------------
+
+Detailed routing ran from the global route on ten threads with ``FLOW_DROUTE_ITERATIONS=2``, which the
+router takes as the index of its last pass, so it ran three passes. Pin access was clean. The passes
+ended at::
+
+  [INFO DRT-0199]   Number of violations = 244408.    (pass 0, 48 min, 31.7 GB peak)
+  [INFO DRT-0199]   Number of violations = 231942.    (pass 1, 73 min, 36.4 GB peak)
+  (pass 2 was running when this record was committed)
+
+The first pass reached 62,779 violations at 30% of the die, as it did in the first layout, and then rose
+steeply through the entry RAM columns and the bank array, where global routing overflowed. Later passes
+remove only a few percent each at this crowding, so more passes would not have made the layout clean in
+the session.

@@ -109,6 +109,39 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 2,012
      - 186,188 after pass 0
      - \-
+   * - :doc:`floorplan_trials` (3 trials)
+     - 99e661d
+     - 42
+     - placement to global route
+     - 52,343
+     - -11.3 to -65.8 (placement)
+     - \-
+     - \-
+     - 36,248 to 47,343 (first pass); 6,340 and 12,373 (ten passes)
+     - \-
+     - \-
+   * - cts_third (:doc:`layout_second`)
+     - 99e661d
+     - 42
+     - clock tree
+     - 52,343
+     - -175.2
+     - -25.95
+     - met, 8,831 buffers
+     - \-
+     - \-
+     - 23,587
+   * - :doc:`layout_second`
+     - 99e661d
+     - 42
+     - detailed route, pass 2 running
+     - 52,343
+     - -627.4 (global route)
+     - -1,600.8
+     - -46.3 ps
+     - 4,710
+     - 231,942 after pass 1
+     - 23,587
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

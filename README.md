@@ -10,8 +10,9 @@ lane RAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the placed design of run place_final (macros orange, cells blue and green). No layout has
-been routed clean yet, so there is no routed picture.
+The picture is still the placed design of run place_final (macros orange, cells blue and green). The
+second layout was in its third pass of detailed routing when these figures were committed, so there is
+no routed picture yet.
 
 ## RTL freeze
 
@@ -29,30 +30,30 @@ failing test, and coverage runs in CI.
 
 ## Targets
 
-Figures come from commit 8410d23 and the runs named. The block is **not signed off**: the first layout
-did not finish detailed routing, so no full `signoff run` has been made, and every figure that needs
-routing or extracted parasitics is open.
+Figures come from commit 61eafc9 and the runs named. The block is **not signed off**. The second layout
+was in its third pass of detailed routing when this was written, so there is no GDS, no hand-off view
+and no full `signoff run` yet, and every figure that needs routing or extracted parasitics is open.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -4.95 ps at placement; -118.8 ps after the clock tree (placement parasitics); -703 ps at global route before repair | place and cts_second, runs/cts_first.rst, runs/route_first.rst |
-| fabric clock | 400 MHz | +594 ps after the clock tree | runs/cts_first.rst |
-| hold, also at FF | no violation | met after the clock tree with 11,536 hold buffers; -187 ps at global route | runs/cts_first.rst, runs/route_first.rst |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -4.95 ps at placement; -175.2 ps after the clock tree (placement parasitics); -627.4 ps at global route, without repair | place, cts_third and layout_second, runs/layout_second.rst |
+| fabric clock | 400 MHz | +662 ps after the clock tree | cts_third |
+| hold, also at FF | no violation | met after the clock tree with 8,831 hold buffers; -46.3 ps at global route | cts_third, runs/layout_second.rst |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
-| starting utilization | 56% | 56.0% | `make check-layout` |
-| SLVT share | at most 25% of cells | 2.7% of cells, 2.5% of area after the clock tree | `make check-layout` |
-| clock skew, `core_clk` | 10% of the period (plan) | 206.5 ps slow, 198.2 ps fast after the tree (open) | `make check-layout`, cts_second |
-| insertion delay | 450 ps (plan) | 693.7 ps slow, 504.2 ps fast after the tree (open) | `make check-layout`, cts_second |
+| starting utilization | 56% | 56.0%; 64.0% after the clock tree | `make check-layout`, cts_third |
+| SLVT share | at most 25% of cells | 3.34% of cells, 3.05% of area after the clock tree | `make check-layout`, cts_third |
+| clock skew, `core_clk` | 10% of the period (plan) | 216.1 ps slow, 189.9 ps fast after the tree (open) | `make check-layout`, cts_third |
+| insertion delay | 450 ps (plan) | 697.1 ps slow, 493.7 ps fast after the tree (open) | `make check-layout`, cts_third |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 2,012 gcells of global overflow, 186,188 router violations after the first pass (open) | runs/route_first.rst |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 4,710 gcells of global overflow; 231,942 router violations after two passes (open) | runs/layout_second.rst |
 | static IR drop | within 3% per rail | not yet run; feed points of the assumed bumps in signoff/l1d_store.power.toml | open |
 | sustained store rate | 2.0 stores a cycle | 2.00 | bench `test=workload` |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run --only mutants,coverage` |
 | mutants | signoff's bars | 30 of 30, 19 of 20 | `signoff run --only mutants,coverage` |
 
-Timing after the clock tree uses the placer's wire estimate and the SRAMs' typical-only Liberty with a 10%
-derate, so it is an estimate. signoff/pending lists the misses of the project's own checks.
+Timing after the clock tree uses the placer's wire estimate, and every figure rests on the SRAMs'
+typical-only Liberty with a 10% derate, so it is an estimate.
 
 ## What is closed and what is open
 
@@ -66,29 +67,33 @@ Closed:
 - the RTL of every unit, frozen at 99e661d;
 - the bench: all twelve runs pass through `signoff run --only lock,design,bench`; mutants 30 of 30 and
   19 of 20; coverage 100% of lines and branches, in CI from the freeze on;
-- the project's own checks: four-state reset simulation, scan shift through all 16 chains on the
-  placed netlist of ce22b44 (chains of 322, 557 and 556 flops), the reset structure check, the layout
-  check, and the cycle-exact comparison against 690b5d3 (5,001 core and 2,286 fabric cycles, no
-  mismatch, runs/compare_base.rst). Each was seen to fail on a bad input;
-- the flow through synthesis, floorplan, power grid, scan, placement, clock tree and global routing.
+- the project's own checks: four-state reset simulation, scan shift through all 16 chains (on the
+  clock tree netlist of layout_second, chains of 322, 560 and 559 flops, after the marker fix of
+  61eafc9), the reset structure check, the layout check, and the cycle-exact comparison against 690b5d3
+  (runs/compare_base.rst). Each was seen to fail on a bad input;
+- the flow through synthesis, floorplan, power grid, scan, placement, clock tree, global and detailed
+  routing. The scripts for the final database, GDS and views ran on an unrouted test database only.
 
 Open:
 
-- routing. Global routing of the first layout left 2,012 gcells of overflow, mostly where the pins of
-  the four R0 data banks and of the entry RAMs stand in blocked gcells, and detailed routing ended its
-  first pass with 186,188 violations (runs/route_first.rst). The floorplan around the macro pins must change;
-- clock tree quality. Skew and insertion delay miss the plan's budgets, and 11,536 hold buffers went in,
-  mostly on scan shift paths that cross between gated and ungated branches and on the SRAM inputs
-  (runs/cts_first.rst). The scan chains must be stitched again after the tree, in leaf order, and the SRAM
-  clock buffers driven from a buffer at the macro;
-- the GDS, the hand-off views and the first full `signoff run`, with its pending rows and
-  runs/signoff.csv. The scripts for the final database, GDS and views (`flow/finish.tcl`,
-  `flow/finish.py`, `flow/views.tcl`) exist but have not run on a routed database;
+- routing. Global routing of layout_second left 4,710 gcells of overflow over the abutting entry RAM
+  columns and in the load pipes' logic south-west of them, and detailed routing still had 231,942
+  violations after its second pass (runs/layout_second.rst). Three floorplan trials (lower placement density, a gap
+  between the bank rows, gaps between the entry RAMs) did not route better (runs/floorplan_trials.rst).
+  The load pipes need room west of the entry RAMs;
+- timing. With global-route parasitics the worst setup slack was -627 ps, nearly all of it in detours
+  around the overflow, and repair after global routing did not finish in useful time;
+- clock tree quality. Skew (216 ps) and insertion delay (697 ps) miss the plan's budgets, because the
+  tree builder balances the ungated registers against the clock gates with twelve delay buffers at the
+  root. Regrouping the scan chains by leaf cut the hold buffers from 11,536 to 8,831;
+- the GDS, the hand-off views and the first full `signoff run`, with its pending rows and runs/signoff.csv;
 - the IR drop;
 - the snoop-hold ECO revision;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
-- `make signoff` from a clean checkout has not been timed.
+- `make signoff` from a clean checkout has not been timed. Its stages took about 3.5 hours in this
+  session (placement 18 minutes, clock tree 32, global route 18, detailed route 121 minutes for two
+  passes and more for the third), before the sign-off run.
 
 ## Building and testing
 
@@ -101,10 +106,11 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 | `make check` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow to placement, the floorplan check and the early sign-off |
 | `make place`, `make cts`, `make grt`, `make route` | the flow under `build/flow`, each stage from the last one's database |
 | `make gds views` | the final database, netlists, SPEF, abstract LEF, GDS, a Liberty view for each corner and an SDC for each mode |
-| `make signoff` | the whole flow to GDS and the views, then a full `signoff run` |
+| `make signoff` | the whole flow to GDS and the views, a full `signoff run --record`, then the project's own checks on the final netlist and layout |
+| `make layout-image` | the picture of the routed layout from the final GDS |
 | `make model`, `make model-broken` | both Murphi models, and the two broken-L2 variants that must fail |
 | `make sim-reset` | four-state reset check in Icarus |
-| `make sim-scan` | shift through all 16 chains on a netlist (`SCAN_NETLIST`) |
+| `make sim-scan` | shift through all 16 chains on a netlist (`SCAN_NETLIST`, with `SCAN_CHAINS` from the clock tree stage for a netlist after it) |
 | `make compare-base` | cycle-exact comparison of the RTL against commit 690b5d3 |
 | `make check-layout`, `make check-resets`, `make check-floorplan` | the project's own layout, reset and floorplan checks |
 | `make power-sources` | the IR feed points of the assumed bump plan, from the power grid |

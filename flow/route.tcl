@@ -17,10 +17,24 @@ detailed_route -output_drc [stage_file route drc.rpt] \
   -droute_end_iter $droute_iterations \
   -verbose 1
 puts "detailed route done at [clock format [clock seconds] -format %T]"
+# The routed database is kept before fill. The first fill of layout_second failed and took three
+# hours of routing with it.
+write_db [stage_file route ${design_name}_routed.odb]
 check_antennas -report_file [stage_file route antenna.rpt]
 
 # FILL
-filler_placement $fill_cells
+# Each flavour needs fillers of its own implant, and decap cells placed after routing can short to
+# the wires, so only the fillers of the list go in, in every flavour.
+set fill_masters {}
+foreach cell $fill_cells {
+  if {[string match DECAP* $cell]} {
+    continue
+  }
+  foreach tag $vt_tags {
+    lappend fill_masters [regsub {_[A-Z]+$} $cell "_$tag"]
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement
 

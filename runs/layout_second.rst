@@ -102,9 +102,24 @@ ended at::
 
   [INFO DRT-0199]   Number of violations = 244408.    (pass 0, 48 min, 31.7 GB peak)
   [INFO DRT-0199]   Number of violations = 231942.    (pass 1, 73 min, 36.4 GB peak)
-  (pass 2 was running when this record was committed)
+  [INFO DRT-0199]   Number of violations = 247021.    (pass 2, 83 min)
 
 The first pass reached 62,779 violations at 30% of the die, as it did in the first layout, and then rose
-steeply through the entry RAM columns and the bank array, where global routing overflowed. Later passes
-remove only a few percent each at this crowding, so more passes would not have made the layout clean in
-the session.
+steeply through the entry RAM columns and the bank array, where global routing overflowed. The second pass
+removed 5%, and the third ended with more than the second. Most markers are shorts and end-of-line
+keep-outs on M2 to M4::
+
+  Viol/Layer     M2     V2     M3     V3     M4     V4     M5     M6     M7
+  Short       22644   2752  22934    561  14834    816   7078   4078    639
+  eolKeepOut  27069      0  25644      0  32037      0  15789   4926   1167
+  CutSpcTbl       0      0      0   7008      0   6926      0      0      0
+
+The three passes took 3 hours 25 minutes, and then the stage failed in fill::
+
+  [ERROR DPL-0050] No fillers found for RVTN.
+
+The fill list named only LVT fillers, and repair had put RVT and SLVT cells in the rows. The stage wrote
+its database only after fill, so the routing was lost. ``flow/route.tcl`` now writes the routed database
+before fill, and fills with the fillers of every flavour and no decap cells, which can short to the
+wires after routing. Filling the clock tree database that way placed 356,081 fillers. The layout was then
+routed again with one pass (``FLOW_DROUTE_ITERATIONS=0``) on 14 threads, to reach a GDS in the session.

@@ -123,3 +123,25 @@ its database only after fill, so the routing was lost. ``flow/route.tcl`` now wr
 before fill, and fills with the fillers of every flavour and no decap cells, which can short to the
 wires after routing. Filling the clock tree database that way placed 356,081 fillers. The layout was then
 routed again with one pass (``FLOW_DROUTE_ITERATIONS=0``) on 14 threads, to reach a GDS in the session.
+
+Final database, GDS and views
+-----------------------------
+
+The one-pass route ended at the same count as the first pass above (244,408), since the runs repeat at a
+fixed thread count. Fill placed 356,081 fillers. The finish stage took 4 minutes on 14 threads, and the
+GDS, the three Liberty views and the three mode SDCs 4 minutes with ``make -j 8``, each view in a
+session of its own. With the flow's own extraction at the slow corner::
+
+  worst slack max -666.86    (u_bank5 wd_in[36])
+  worst slack min -23.77     (u_load1.stage4_bank_word[54] SI)
+  tns max -2064386.75
+  Total power 9.39e-02 W     (default activity, not the sign-off workload)
+
+The picture in the README is this GDS (``make layout-image``).
+
+What went unchecked
+-------------------
+
+No full ``signoff run`` was made on this GDS in the session, so there is no runs/signoff.csv, and the
+pending list has no rows of sign-off items yet. The repair after global routing, the IR drop and the
+timing of ``make signoff`` from a clean checkout were not run.

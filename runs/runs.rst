@@ -134,13 +134,13 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
    * - :doc:`layout_second`
      - 99e661d
      - 42
-     - detailed route, pass 2 running
+     - GDS and views, one routing pass
      - 52,343
-     - -627.4 (global route)
-     - -1,600.8
-     - -46.3 ps
+     - -666.9 (flow's extraction)
+     - -2,064.4
+     - -23.8 ps
      - 4,710
-     - 231,942 after pass 1
+     - 244,408 after pass 0
      - 23,587
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of

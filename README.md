@@ -10,9 +10,9 @@ lane RAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is still the placed design of run place_final (macros orange, cells blue and green). The
-second layout was in its third pass of detailed routing when these figures were committed, so there is
-no routed picture yet.
+The picture is the routed layout of run layout_second (metals M3 to M7, macro outlines in black), drawn
+from its GDS by `make layout-image`. It is not clean: its detailed routing was one pass and left 244,408
+violations.
 
 ## RTL freeze
 
@@ -30,15 +30,16 @@ failing test, and coverage runs in CI.
 
 ## Targets
 
-Figures come from commit 61eafc9 and the runs named. The block is **not signed off**. The second layout
-was in its third pass of detailed routing when this was written, so there is no GDS, no hand-off view
-and no full `signoff run` yet, and every figure that needs routing or extracted parasitics is open.
+Figures come from commit 5efabf7 and the runs named. The block is **not signed off**. The second layout
+reached a GDS and the hand-off views, but its routing is far from clean, and no full `signoff run` has
+landed on it yet. Every sign-off figure is open, and the figures after routing are the flow's own
+(OpenROAD's extraction at the slow corner).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -4.95 ps at placement; -175.2 ps after the clock tree (placement parasitics); -627.4 ps at global route, without repair | place, cts_third and layout_second, runs/layout_second.rst |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -4.95 ps at placement; -175.2 ps after the clock tree (placement parasitics); -627.4 ps at global route, without repair; -666.9 ps on the routed layout with the flow's extraction (not signoff's) | place, cts_third and layout_second, runs/layout_second.rst |
 | fabric clock | 400 MHz | +662 ps after the clock tree | cts_third |
-| hold, also at FF | no violation | met after the clock tree with 8,831 hold buffers; -46.3 ps at global route | cts_third, runs/layout_second.rst |
+| hold, also at FF | no violation | met after the clock tree with 8,831 hold buffers; -46.3 ps at global route; -23.8 ps on the routed layout at the slow corner (flow's report) | cts_third, runs/layout_second.rst |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
 | starting utilization | 56% | 56.0%; 64.0% after the clock tree | `make check-layout`, cts_third |
@@ -46,7 +47,7 @@ and no full `signoff run` yet, and every figure that needs routing or extracted 
 | clock skew, `core_clk` | 10% of the period (plan) | 216.1 ps slow, 189.9 ps fast after the tree (open) | `make check-layout`, cts_third |
 | insertion delay | 450 ps (plan) | 697.1 ps slow, 493.7 ps fast after the tree (open) | `make check-layout`, cts_third |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 4,710 gcells of global overflow; 231,942 router violations after two passes (open) | runs/layout_second.rst |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 4,710 gcells of global overflow; 244,408 router violations after one pass (open) | runs/layout_second.rst |
 | static IR drop | within 3% per rail | not yet run; feed points of the assumed bumps in signoff/l1d_store.power.toml | open |
 | sustained store rate | 2.0 stores a cycle | 2.00 | bench `test=workload` |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run --only mutants,coverage` |
@@ -71,14 +72,14 @@ Closed:
   clock tree netlist of layout_second, chains of 322, 560 and 559 flops, after the marker fix of
   61eafc9), the reset structure check, the layout check, and the cycle-exact comparison against 690b5d3
   (runs/compare_base.rst). Each was seen to fail on a bad input;
-- the flow through synthesis, floorplan, power grid, scan, placement, clock tree, global and detailed
-  routing. The scripts for the final database, GDS and views ran on an unrouted test database only.
+- the flow through every stage to GDS and the hand-off views (`make gds views`), run once on
+  layout_second, whose routing is not clean.
 
 Open:
 
 - routing. Global routing of layout_second left 4,710 gcells of overflow over the abutting entry RAM
-  columns and in the load pipes' logic south-west of them, and detailed routing still had 231,942
-  violations after its second pass (runs/layout_second.rst). Three floorplan trials (lower placement density, a gap
+  columns and in the load pipes' logic south-west of them. Detailed routing left 247,021 violations
+  after three passes (a run whose fill then failed) and 244,408 after the one pass of the GDS (runs/layout_second.rst). Three floorplan trials (lower placement density, a gap
   between the bank rows, gaps between the entry RAMs) did not route better (runs/floorplan_trials.rst).
   The load pipes need room west of the entry RAMs;
 - timing. With global-route parasitics the worst setup slack was -627 ps, nearly all of it in detours
@@ -86,14 +87,14 @@ Open:
 - clock tree quality. Skew (216 ps) and insertion delay (697 ps) miss the plan's budgets, because the
   tree builder balances the ungated registers against the clock gates with twelve delay buffers at the
   root. Regrouping the scan chains by leaf cut the hold buffers from 11,536 to 8,831;
-- the GDS, the hand-off views and the first full `signoff run`, with its pending rows and runs/signoff.csv;
+- the first full `signoff run`, with its pending rows and runs/signoff.csv;
 - the IR drop;
 - the snoop-hold ECO revision;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
 - `make signoff` from a clean checkout has not been timed. Its stages took about 3.5 hours in this
-  session (placement 18 minutes, clock tree 32, global route 18, detailed route 121 minutes for two
-  passes and more for the third), before the sign-off run.
+  session (placement 18 minutes, clock tree 32, global route 18, detailed route 48 minutes a pass),
+  before the sign-off run.
 
 ## Building and testing
 

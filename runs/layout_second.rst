@@ -139,6 +139,16 @@ session of its own. With the flow's own extraction at the slow corner::
 
 The picture in the README is this GDS (``make layout-image``).
 
+A partial ``signoff run --only placement,macros,grid,routing`` (not a sign-off) read the final database.
+Placement (4 items), macros (11) and grid (7) passed. Routing failed 39 of 43 items, with 97,193 markers
+from the router's checker run afresh (signoff's ``router_violations``), mostly cut spacing and cut shorts
+on V2 to V5 against the supply straps::
+
+  fail rules/Lef58CutSpacingTable/V3: 5576
+  fail rules/Lef58CutSpacingTable/V4: 4744
+  fail rules/Cut_Short/V2: 3045
+  figures: die_area_um2=37552 core_area_um2=36509 cell_area_um2=10272 wire_length_um=1.5356e+06
+
 What went unchecked
 -------------------
 

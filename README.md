@@ -47,7 +47,7 @@ landed on it yet. Every sign-off figure is open, and the figures after routing a
 | clock skew, `core_clk` | 10% of the period (plan) | 216.1 ps slow, 189.9 ps fast after the tree (open) | `make check-layout`, cts_third |
 | insertion delay | 450 ps (plan) | 697.1 ps slow, 493.7 ps fast after the tree (open) | `make check-layout`, cts_third |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 4,710 gcells of global overflow; 244,408 router violations after one pass (open) | runs/layout_second.rst |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 4,710 gcells of global overflow; 244,408 router violations after one pass, 97,193 by signoff's routing check (open) | runs/layout_second.rst, `signoff run --only placement,macros,grid,routing` |
 | static IR drop | within 3% per rail | not yet run; feed points of the assumed bumps in signoff/l1d_store.power.toml | open |
 | sustained store rate | 2.0 stores a cycle | 2.00 | bench `test=workload` |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run --only mutants,coverage` |

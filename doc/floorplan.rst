@@ -59,19 +59,19 @@ Stacked lanes keep a pitch of 28.032 um so that every pin lies on an M4 track.
      - width (um)
      - required
    * - channel A (chunks 0 and 1)
-     - 12.35
+     - 10.19
      - at least 10
    * - channel B (chunks 2 and 3)
-     - 12.22
+     - 10.06
      - at least 10
    * - east strip
-     - 12.06
+     - 12.22
      - at least 12
    * - drain gap (entry RAMs to chunk 0)
      - 10.22
      - room for the lane read registers
    * - west region (core edge to entry RAMs)
-     - 42.99
+     - 48.18
      - ingest, entry table, load pipes
 
 Macros lie on a grid of 0.432 um in x (site and M5 track) and 2.16 um in y (row and M4 track). Rows are
@@ -150,8 +150,15 @@ The global route of layout_second (runs/layout_second.rst) bears out the bank ro
 columns. No overflow stands over the bank channels, and M6 is 52% used over the whole core. Most of the
 4,710 overflowing gcells stand over the two entry RAM columns and in the load pipes' logic south-west of
 them, where the traffic that cannot cross the columns goes round their south end. Gaps between the lanes
-emptied the columns but crowded the load pipes further (runs/floorplan_trials.rst), so the west region is
+emptied the columns but crowded the load pipes further (runs/floorplan_trials.rst), so the west region was
 too small for the load pipes at this outline.
+
+The bank channels were therefore narrowed from 12.35 and 12.22 um to the required 10, which moves the whole
+array 4.3 um east and widens the west region by as much. On the same RTL the first global-route pass on the
+placed design fell from 36,625 to 30,513 gcells of overflow, nearly all of it on the horizontal layers
+(M2, M4 and M6 from 11,653 to 5,136), and after the clock tree and ten passes the overflow was 731 gcells
+against 4,710 (runs/floorplan_trials.rst, runs/layout_third.rst). The narrower channels carry more
+vertical traffic than before, but none of the 731 gcells stands in them.
 
 Pins
 ----

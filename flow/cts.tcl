@@ -27,6 +27,115 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -repair_clock_nets
 
+# REGISTER TREE DELAY
+# The tree builder delays the ungated register tree to match the gated branches with a chain of delay
+# buffers at its root. In cts_third the chain overshot, and the ungated registers saw the clock 60 ps after
+# the median gated one, which gated-to-ungated hold paths paid for. Buffers come off the end of the chain
+# until the two medians are within half a buffer.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latest arrival of the rising core_clk edge at a pin at the slow corner, in ps
+proc pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  sta::with_output_to_variable text [list report_arrival -scene slow $name]
+  set latest ""
+  foreach {match late} [regexp -all -inline {\(core_clk \^\) r [-\d.]+:([-\d.]+)} $text] {
+    if {$latest eq "" || $late > $latest} {
+      set latest $late
+    }
+  }
+  if {$latest eq ""} {
+    error "no core_clk arrival at $name: $text"
+  }
+  return $latest
+}
+
+# Each register's clock net leads up to the port either through a clock gate or not
+proc gated_clock {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+proc median_arrivals {sample_step} {
+  set arrivals {0 {} 1 {}}
+  set kind_of_net [dict create]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [incr count] % $sample_step} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {![dict exists $kind_of_net $net]} {
+      dict set kind_of_net $net [gated_clock $net]
+    }
+    set gated [dict get $kind_of_net $net]
+    if {$gated eq ""} {
+      continue
+    }
+    if {[catch {pin_arrival $clock_pin} arrival]} {
+      continue
+    }
+    dict lappend arrivals $gated $arrival
+  }
+  set medians {}
+  foreach gated {0 1} {
+    set values [lsort -real [dict get $arrivals $gated]]
+    if {[llength $values] == 0} {
+      error "no arrivals measured for gated = $gated"
+    }
+    lappend medians [lindex $values [expr {[llength $values] / 2}]]
+  }
+  return $medians
+}
+
+set register_root [$block findInst clkbuf_regs_0_core_clk]
+set delay_chain {}
+if {$register_root ne "NULL"} {
+  set driver [[[$register_root findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+    lappend delay_chain [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+}
+lassign [median_arrivals 7] ungated_median gated_median
+puts [format "median clock arrival: ungated %.1f ps, gated %.1f ps, %d delay buffers" \
+  $ungated_median $gated_median [llength $delay_chain]]
+if {[llength $delay_chain] > 0} {
+  set chain_delay [expr {[pin_arrival [$register_root findITerm A]] \
+    - [pin_arrival [[lindex $delay_chain end] findITerm A]]}]
+  set buffer_delay [expr {$chain_delay / [llength $delay_chain]}]
+  set excess [expr {round(($ungated_median - $gated_median) / $buffer_delay)}]
+  set excess [expr {max(0, min($excess, [llength $delay_chain]))}]
+  foreach buffer [lrange $delay_chain 0 [expr {$excess - 1}]] {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  estimate_parasitics -placement
+  lassign [median_arrivals 7] ungated_median gated_median
+  puts [format "removed %d of %d delay buffers (%.1f ps each): ungated %.1f ps, gated %.1f ps" \
+    $excess [llength $delay_chain] $buffer_delay $ungated_median $gated_median]
+}
+
 # MACRO CLOCK BUFFERS
 # Each macro clock pin gets a buffer of its own beside the pin, driven from the net that feeds the nearest
 # leaf buffer of the ungated register tree. Hung on a leaf net, the pins of the entry RAMs saw the clock
@@ -118,20 +227,29 @@ proc scan_successor {net} {
   return "NULL"
 }
 
-# The port buffers stand between the ports and the chain ends.
-proc scan_tail_sinks {net port} {
-  if {[lsearch [$net getBTerms] $port] >= 0} {
-    return [list $port]
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      if {[llength [scan_tail_sinks [[$inst findITerm Y] getNet] $port]] > 0} {
-        return [list $iterm]
+# The output port's own buffers move to the new chain end. A buffer that also drives logic stays on its
+# flop, or that logic would read another register (the equivalence check caught this in layout_second).
+proc scan_tail_sink {port} {
+  set sink $port
+  set net [$port getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
       }
     }
+    if {$loads != 1} {
+      break
+    }
+    set sink [[$driver getInst] findITerm A]
+    set net [$sink getNet]
   }
-  return {}
+  return $sink
 }
 
 set relinked 0
@@ -144,10 +262,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }
-  set tail_sinks [scan_tail_sinks $net $port_out]
-  if {[llength $tail_sinks] == 0} {
-    error "scan chain $chain does not end on its output"
-  }
+  set tail_sink [scan_tail_sink $port_out]
 
   set units {}
   set unit_of_leaf [dict create]
@@ -185,10 +300,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$flop findITerm QN] getNet]
   }
   if {$net ne $tail_net} {
-    foreach sink $tail_sinks {
-      $sink disconnect
-      $sink connect $net
-    }
+    $tail_sink disconnect
+    $tail_sink connect $net
   }
   puts $chain_report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
@@ -220,28 +333,18 @@ puts "constraints read at [clock format [clock seconds] -format %T]"
 set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
 
+# CLOCK NET REPAIR
+# Buffering long clock wires moves arrivals, so it comes before the macro taps are chosen.
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
 # MACRO CLOCK TAPS
 # Fed from a leaf's input net, the banks saw the clock 107 to 136 ps after the fill registers that feed
 # them, and hold repair filled those paths at the macro pins. Each macro buffer moves up the tree to the
 # tap that brings its pin closest to macro_lead ahead of the registers on its leaf. Flop to macro paths
 # give up that much setup, and macro to macro paths lose nothing.
 set macro_lead 25.0
-# Latest arrival of the rising core_clk edge at a pin at the slow corner, in ps
-proc pin_arrival {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  sta::with_output_to_variable text [list report_arrival -scene slow $name]
-  set latest ""
-  foreach {match late} [regexp -all -inline {\(core_clk \^\) r [-\d.]+:([-\d.]+)} $text] {
-    if {$latest eq "" || $late > $latest} {
-      set latest $late
-    }
-  }
-  if {$latest eq ""} {
-    error "no core_clk arrival at $name: $text"
-  }
-  return $latest
-}
-
 set retapped 0
 dict for {buffer leaf} $macro_leaf {
   set macro_pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
@@ -294,10 +397,10 @@ puts "macro clock buffers moved up the tree: $retapped of [dict size $macro_leaf
 estimate_parasitics -placement
 
 # REPAIR
-repair_clock_nets
-detailed_placement
-estimate_parasitics -placement
+# The relinked scan inputs load flops' outputs that the placement's repair never saw, and in layout_second
+# they broke the slew limit by up to 1.15 ns, so the design rules are repaired again first.
 puts "repair from [clock format [clock seconds] -format %T]"
+repair_design
 repair_timing -setup -repair_tns 20 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -68,7 +68,7 @@ set synth_buffer {BUFx2_ASAP7_75t_L A Y}
 set utilization 0.56
 set aspect 1.2
 set core_margin 1.35
-set bank_channel 12.0
+set bank_channel 10.0
 set east_strip 12.0
 set drain_gap 10.0
 set macro_halo 2.0

@@ -98,9 +98,57 @@ as much there. The trial did show how much the clock tree depends on the placeme
 needed a third of the hold buffers. Both point at the same next step, room for the load pipes west of
 the entry RAMs, which the outline fixed at RTL freeze leaves only by moving the array.
 
+Narrower bank channels and higher entry RAMs
+--------------------------------------------
+
+Moving the array gives the west region room. The channels between the mirrored banks were 12.35 and
+12.22 um wide, and the plan asks for 10. Two trials started from the same netlist and ran placement and
+the first global-route pass at ``NUM_THREADS=3``, side by side with the first full sign-off run.
+
+- channel_10 set ``bank_channel`` to 10. Channels of 10.19 and 10.06 um moved the array and the entry
+  RAMs 4.3 um east, and the west region grew from 43.9 to 48.2 um.
+- column_north did the same and also moved the entry RAM columns up, so that their top met the top of
+  the array, to open the 76 um under them to the load pipes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - channel_10
+     - column_north
+   * - WNS before repair at placement
+     - -225.9 ps
+     - -58.4 ps
+     - -480.3 ps (4,404 endpoints)
+   * - WNS after placement
+     - -4.95 ps
+     - -20.7 ps
+     - stopped
+   * - first-pass overflow M2 / M4 / M6 (horizontal)
+     - 3,789 / 4,829 / 3,035
+     - 2,041 / 1,892 / 1,203
+     - \-
+   * - first-pass overflow M3 / M5 / M7 (vertical)
+     - 12,602 / 7,725 / 4,645
+     - 12,146 / 7,835 / 5,396
+     - \-
+   * - total first-pass overflow
+     - 36,625
+     - 30,513
+     - \-
+
+The horizontal overflow at the entry RAM columns more than halved, and the vertical overflow in the load
+pipes stayed as it was. The narrower channels gained vertical overflow in the first pass (x 102 and 144 um),
+which the rip-up passes later cleared. column_north put the drain's entry RAM reads 56 um further from the
+lower bank row, and its timing repair started from -480.3 ps over 4,404 endpoints, against -58.4 ps over
+731 for channel_10, so it was stopped there.
+channel_10 went on to the clock tree and global routing as :doc:`layout_third`, where ten passes left 731
+gcells of overflow, none of them in the channels.
+
 What went unchecked
 -------------------
 
-Neither trial went past the first pattern route, so their rip-up passes and detailed routing were not
-run. Soft blockages over the gap, cell padding in the load pipes and a different eviction multiplexer
-position were not tried.
+density_050, row_gap_16 and column_north did not go past the first pattern route, so their rip-up passes
+and detailed routing were not run. Soft blockages over the gap, cell padding in the load pipes and a
+different eviction multiplexer position were not tried.

@@ -142,6 +142,39 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 4,710
      - 244,408 after pass 0
      - 23,587
+   * - :doc:`signoff_first`
+     - 99e661d
+     - 42
+     - full signoff run on layout_second
+     - 52,343
+     - -666.9 (signoff, SS)
+     - -2,064
+     - -226.2 ps (removal, capture)
+     - \-
+     - 97,193 (routing check)
+     - 10,272 (signoff)
+   * - channel_10 and column_north (:doc:`floorplan_trials`)
+     - 99e661d
+     - 42
+     - placement, first global-route pass
+     - 52,343
+     - -20.7 and stopped at -480.3
+     - \-
+     - \-
+     - 30,513 (first pass)
+     - \-
+     - 22,579
+   * - :doc:`layout_third`
+     - 99e661d
+     - 42
+     - global route (ten passes)
+     - 52,343
+     - +2.3 after the tree; -218.6 at global route
+     - -80.9
+     - -100.6 ps at global route, 4,172 buffers
+     - 731
+     - \-
+     - 23,256
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

@@ -30,31 +30,34 @@ failing test, and coverage runs in CI.
 
 ## Targets
 
-Figures come from commit 5efabf7 and the runs named. The block is **not signed off**. The second layout
-reached a GDS and the hand-off views, but its routing is far from clean, and no full `signoff run` has
-landed on it yet. Every sign-off figure is open, and the figures after routing are the flow's own
-(OpenROAD's extraction at the slow corner).
+Figures come from commit 30f6eb9 and the runs named. The block is **not signed off**. The first full
+`signoff run` (runs/signoff_first.rst) ran on the GDS of layout_second and failed 13 checks. Its worst
+fault, a clock tree stage that rewired logic when it moved the scan chain ends, is mended, and the third
+layout (runs/layout_third.rst) is being routed on the mended flow.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -4.95 ps at placement; -175.2 ps after the clock tree (placement parasitics); -627.4 ps at global route, without repair; -666.9 ps on the routed layout with the flow's extraction (not signoff's) | place, cts_third and layout_second, runs/layout_second.rst |
-| fabric clock | 400 MHz | +662 ps after the clock tree | cts_third |
-| hold, also at FF | no violation | met after the clock tree with 8,831 hold buffers; -46.3 ps at global route; -23.8 ps on the routed layout at the slow corner (flow's report) | cts_third, runs/layout_second.rst |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -666.9 ps by signoff on layout_second; layout_third +2.3 ps after the clock tree (placement parasitics), -218.6 ps at global route without repair | signoff_first, layout_third |
+| fabric clock | 400 MHz | met by signoff on layout_second | signoff_first |
+| hold, also at FF | no violation | layout_second by signoff: -23.8 ps (SS) to -79.7 ps (FF) in func, removal -226.2 ps in capture; layout_third -100.6 ps at global route, before routing | signoff_first, layout_third |
+| equivalence with the synthesized netlist | no difference | layout_second fails (114 points, runs/signoff_first.rst); layout_third's clock tree passes | signoff_first, layout_third |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
-| starting utilization | 56% | 56.0%; 64.0% after the clock tree | `make check-layout`, cts_third |
-| SLVT share | at most 25% of cells | 3.34% of cells, 3.05% of area after the clock tree | `make check-layout`, cts_third |
-| clock skew, `core_clk` | 10% of the period (plan) | 216.1 ps slow, 189.9 ps fast after the tree (open) | `make check-layout`, cts_third |
-| insertion delay | 450 ps (plan) | 697.1 ps slow, 493.7 ps fast after the tree (open) | `make check-layout`, cts_third |
+| starting utilization | 56% | 56.0%; 63.1% after the clock tree of layout_third | `make check-layout`, layout_third |
+| SLVT share | at most 25% of cells | 1.28% of cells, 1.07% of area after the clock tree of layout_third | `make check-layout`, layout_third |
+| clock-pin slew at TT | 60 ps (sign-off) | 217.9 ps on layout_second; 122.4 ps on the tree of layout_third (placement parasitics, own script), 284 flops over | signoff_first, layout_third |
+| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | 148.6 ps on layout_second; all 1,487 within on the tree of layout_third (placement parasitics, own script) | signoff_first, layout_third |
+| clock skew, `core_clk` | 10% of the period (plan) | 108.5 ps slow, 100.6 ps fast after the tree of layout_third | `make check-layout`, layout_third |
+| insertion delay | 450 ps (plan) | 522.3 ps slow, 358.9 ps fast after the tree of layout_third | `make check-layout`, layout_third |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 4,710 gcells of global overflow; 244,408 router violations after one pass, 97,193 by signoff's routing check (open) | runs/layout_second.rst, `signoff run --only placement,macros,grid,routing` |
-| static IR drop | within 3% per rail | not yet run; feed points of the assumed bumps in signoff/l1d_store.power.toml | open |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; global overflow 4,710 gcells on layout_second, 731 on layout_third; layout_second's routing check found 97,193 markers | signoff_first, layout_third |
+| static IR drop | within 3% per rail | not measured: the activity run fails on layout_second's netlist | signoff_first |
 | sustained store rate | 2.0 stores a cycle | 2.00 | bench `test=workload` |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run --only mutants,coverage` |
-| mutants | signoff's bars | 30 of 30, 19 of 20 | `signoff run --only mutants,coverage` |
+| mutants | signoff's bars | passed in the full run | signoff_first |
 
-Timing after the clock tree uses the placer's wire estimate, and every figure rests on the SRAMs'
-typical-only Liberty with a 10% derate, so it is an estimate.
+Timing before routing uses the placer's or the global router's wire estimate, and every figure rests on
+the SRAMs' typical-only Liberty with a 10% derate, so it is an estimate.
 
 ## What is closed and what is open
 
@@ -68,33 +71,31 @@ Closed:
 - the RTL of every unit, frozen at 99e661d;
 - the bench: all twelve runs pass through `signoff run --only lock,design,bench`; mutants 30 of 30 and
   19 of 20; coverage 100% of lines and branches, in CI from the freeze on;
-- the project's own checks: four-state reset simulation, scan shift through all 16 chains (on the
-  clock tree netlist of layout_second, chains of 322, 560 and 559 flops, after the marker fix of
-  61eafc9), the reset structure check, the layout check, and the cycle-exact comparison against 690b5d3
-  (runs/compare_base.rst). Each was seen to fail on a bad input;
-- the flow through every stage to GDS and the hand-off views (`make gds views`), run once on
-  layout_second, whose routing is not clean.
+- the project's own checks: four-state reset simulation, scan shift through all 16 chains (also on the
+  clock tree netlist of layout_third), the reset structure check, the layout check, and the cycle-exact
+  comparison against 690b5d3 (runs/compare_base.rst). Each was seen to fail on a bad input;
+- the sign-off configuration's unread inputs and crossings: structure and crossings pass on layout_second
+  (`signoff run --only structure,crossings`);
+- the first full `signoff run` with `--record` (runs/signoff_first.rst, runs/signoff.csv), every miss in
+  signoff/pending.
 
 Open:
 
-- routing. Global routing of layout_second left 4,710 gcells of overflow over the abutting entry RAM
-  columns and in the load pipes' logic south-west of them. Detailed routing left 247,021 violations
-  after three passes (a run whose fill then failed) and 244,408 after the one pass of the GDS (runs/layout_second.rst). Three floorplan trials (lower placement density, a gap
-  between the bank rows, gaps between the entry RAMs) did not route better (runs/floorplan_trials.rst).
-  The load pipes need room west of the entry RAMs;
-- timing. With global-route parasitics the worst setup slack was -627 ps, nearly all of it in detours
-  around the overflow, and repair after global routing did not finish in useful time;
-- clock tree quality. Skew (216 ps) and insertion delay (697 ps) miss the plan's budgets, because the
-  tree builder balances the ungated registers against the clock gates with twelve delay buffers at the
-  root. Regrouping the scan chains by leaf cut the hold buffers from 11,536 to 8,831;
-- the first full `signoff run`, with its pending rows and runs/signoff.csv;
-- the IR drop;
+- routing. layout_third's global route left 731 gcells of overflow along the entry RAM columns and in the
+  load pipes south-west of them; its detailed routing is running (runs/layout_third.rst);
+- timing. -218.6 ps at global route on layout_third, mostly into the banks' write data, and repair after
+  global routing has not been run on it. Hold in capture mode is not timed by the flow;
+- the clock tree against sign-off's clock-pin slew of 60 ps at TT: the leaves of the entry rows' gated
+  trees are long and thin, and the tree builder's dummy loads kept a leaf-splitting variant off them.
+  Skew (108.5 ps) and insertion delay (522.3 ps) are just over the plan's budgets;
+- every sign-off check that failed on layout_second (signoff/pending) until a full run on layout_third;
+- the IR drop, which needs a netlist whose workload passes;
 - the snoop-hold ECO revision;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
-- `make signoff` from a clean checkout has not been timed. Its stages took about 3.5 hours in this
-  session (placement 18 minutes, clock tree 32, global route 18, detailed route 48 minutes a pass),
-  before the sign-off run.
+- `make signoff` from a clean checkout has not been timed. On layout_third the stages up to detailed
+  routing took about 50 minutes (placement 16 minutes at 3 threads, clock tree 20 at 6, global route 14
+  at 8), and the full sign-off run took 56 minutes at `-j 8`.
 
 ## Building and testing
 

@@ -76,7 +76,9 @@ so 242 flops stayed over 60 ps, worst 122.4 ps again, and skew rose to 120.9 ps.
 leaves it missed also drive one of the tree builder's dummy load cells (``clkload445`` and the like), and
 the variant skipped every leaf with a load other than a flop. The leaves of one row are long and thin
 (seven flops over 12 x 101 um on one of them), because a row's mask flops stand in the load pipes and its
-line flops near the ingest logic.
+line flops near the ingest logic. A second variant (cts_cluster), which gave the tree builder
+``-sink_clustering_size 10 -sink_clustering_max_diameter 30`` for every net, left the same leaves as they
+were (282 flops over 60 ps before repair), so these leaves do not come from the sink clustering.
 
 Global route
 ------------
@@ -108,3 +110,69 @@ Ten passes, no repair (``FLOW_ROUTE_REPAIR=0``), 14 minutes at 8 threads.
 The remaining overflow lies along the west edge of the entry RAM columns and in the load pipes' logic
 south-west of them (x 24 to 54 um, y 0 to 66 um), and no gcell of the bank channels overflows. The worst
 setup path ends at a bank's write data (``u_bank2`` ``wd_in[109]``).
+
+Detailed route
+--------------
+
+The first detailed route was started with five passes (``FLOW_DROUTE_ITERATIONS=4``) at 14 threads. Its
+first pass took 38 minutes and left 206,767 violations, against 244,408 on layout_second:
+
+.. code-block:: text
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   4790      0   3893      0    581      0    454      0
+    EOL                  0   8174      0   6893      0   3434      0   1342      0    291      0    138
+    Metal Spacing      668   5176      0   9905      0   2751      0   1327      0    410      0    245
+    Short                0  23853   2557  17898    419   8739    439   4184    110   1648    119    414
+    eolKeepOut           0  35292      0  21840      0  20238      0   7444      0   1776      0    438
+
+The second pass ran at the speed of the first and stood at 202,577 violations after 30% of the die, so the
+passes were not converging and five of them would have ended too late for a sign-off run in the session.
+The run was stopped after 60 minutes and started again with one pass (``FLOW_DROUTE_ITERATIONS=0``).
+
+A sixth of the global-route overflow of layout_second gave only 15% fewer router violations, so the
+violations do not follow the global router's overflow. On layout_second, whose router report lists the
+first 10,000 violations of each kind, they stand almost all in the west half, and most densely where the
+load pipes are (x 0 to 60 um, y 20 to 80 um, up to 2,138 in a 10 x 10 um bin against a few dozen in the
+bank channels). The load pipes' logic packs more pins per area than M2 to M4 can reach there, although the
+global router, with its 10% layer adjustment, sees room. The next placement must spread that region
+itself, not the whole core, for example with a soft blockage of lower density over it, and must be
+judged by the router's first pass.
+
+The one-pass route took 45 minutes for the whole stage and ended on the same 206,767 violations as the first
+pass of the stopped run. Fill placed 365,193 fillers. Finish, the GDS, the six views and the picture took
+9 minutes.
+
+Flow's extraction
+-----------------
+
+The finish stage extracts the routed layout with OpenROAD and reports at the slow corner (not sign-off's
+figures, which are in :doc:`signoff_third`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout_second
+     - this layout
+   * - setup WNS / TNS
+     - -666.9 ps / -2,064.4 ns
+     - -373.1 ps / -329.1 ns (``u_bank2`` ``wd_in[109]``)
+   * - hold WNS
+     - -23.8 ps
+     - -87.2 ps (``bank_row[7]`` scan input)
+   * - power, default activity
+     - 93.9 mW
+     - 95.9 mW
+   * - cell area
+     - 23,587 um2
+     - 23,256 um2
+
+Neither layout was repaired after global routing, so hold rests on the tree stage's repair with placement
+parasitics and a 10 ps margin. This layout needed half the hold buffers of layout_second there, and more
+of its paths came out of routing below zero. The worst are scan inputs, as at global route.
+
+The project's own checks on the final netlist and layout (``scripts/run_checks.sh sim-reset
+sim-scan-final check-layout check-resets``): the reset simulation, the scan shift through all 16 chains
+and the reset structure pass, and the layout check fails on the slow corner's skew (108.5 ps against
+107.1) and insertion delay (522.3 ps against 450).

@@ -167,14 +167,25 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
    * - :doc:`layout_third`
      - 99e661d
      - 42
-     - global route (ten passes)
+     - GDS and views, one routing pass
      - 52,343
-     - +2.3 after the tree; -218.6 at global route
-     - -80.9
-     - -100.6 ps at global route, 4,172 buffers
+     - +2.3 after the tree; -218.6 at global route; -373.1 (flow's extraction)
+     - -329.1
+     - -87.2 ps (flow's extraction), 4,172 buffers
      - 731
-     - \-
+     - 206,767 after pass 0
      - 23,256
+   * - :doc:`signoff_third`
+     - 99e661d
+     - 42
+     - full signoff run on layout_third
+     - 52,343
+     - -373.1 (signoff, SS)
+     - -328.9
+     - -111.3 ps (FF)
+     - \-
+     - 91,121 (routing check)
+     - 9,941 (signoff)
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

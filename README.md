@@ -10,8 +10,8 @@ lane RAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run layout_second (metals M3 to M7, macro outlines in black), drawn
-from its GDS by `make layout-image`. It is not clean: its detailed routing was one pass and left 244,408
+The picture is the routed layout of run layout_third (metals M3 to M7, macro outlines in black), drawn
+from its GDS by `make layout-image`. It is not clean: its detailed routing was one pass and left 206,767
 violations.
 
 ## RTL freeze
@@ -30,34 +30,34 @@ failing test, and coverage runs in CI.
 
 ## Targets
 
-Figures come from commit 30f6eb9 and the runs named. The block is **not signed off**. The first full
-`signoff run` (runs/signoff_first.rst) ran on the GDS of layout_second and failed 13 checks. Its worst
-fault, a clock tree stage that rewired logic when it moved the scan chain ends, is mended, and the third
-layout (runs/layout_third.rst) is being routed on the mended flow.
+Figures come from commit 30f6eb9 and the runs named; the last full sign-off run is runs/signoff_third.rst,
+on the GDS of layout_third. The block is **not signed off**. The final netlist is equivalent to the RTL
+and passes every gate-level run, and routing, timing, clock slew, port skew and IR drop are open.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -666.9 ps by signoff on layout_second; layout_third +2.3 ps after the clock tree (placement parasitics), -218.6 ps at global route without repair | signoff_first, layout_third |
-| fabric clock | 400 MHz | met by signoff on layout_second | signoff_first |
-| hold, also at FF | no violation | layout_second by signoff: -23.8 ps (SS) to -79.7 ps (FF) in func, removal -226.2 ps in capture; layout_third -100.6 ps at global route, before routing | signoff_first, layout_third |
-| equivalence with the synthesized netlist | no difference | layout_second fails (114 points, runs/signoff_first.rst); layout_third's clock tree passes | signoff_first, layout_third |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -373.1 ps at SS (5,081 endpoints), +7.4 ps at TT, +156.7 ps at FF | signoff_third |
+| fabric clock | 400 MHz | +735.9 ps at SS (flow's extraction) | layout_third |
+| hold, also at FF | no violation | -87.2 ps at SS, -111.3 ps at FF on scan inputs; removal -34.8 ps in capture | signoff_third |
+| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | signoff_third |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
-| starting utilization | 56% | 56.0%; 63.1% after the clock tree of layout_third | `make check-layout`, layout_third |
-| SLVT share | at most 25% of cells | 1.28% of cells, 1.07% of area after the clock tree of layout_third | `make check-layout`, layout_third |
-| clock-pin slew at TT | 60 ps (sign-off) | 217.9 ps on layout_second; 122.4 ps on the tree of layout_third (placement parasitics, own script), 284 flops over | signoff_first, layout_third |
-| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | 148.6 ps on layout_second; all 1,487 within on the tree of layout_third (placement parasitics, own script) | signoff_first, layout_third |
-| clock skew, `core_clk` | 10% of the period (plan) | 108.5 ps slow, 100.6 ps fast after the tree of layout_third | `make check-layout`, layout_third |
-| insertion delay | 450 ps (plan) | 522.3 ps slow, 358.9 ps fast after the tree of layout_third | `make check-layout`, layout_third |
+| starting utilization | 56% | 56.0%; 63.7% routed | `make check-layout`, signoff_third |
+| SLVT share | at most 25% of cells | 1.28% of cells, 1.07% of area | `make check-layout`, layout_third |
+| clock-pin slew at TT | 60 ps (sign-off) | 203.8 ps, 994 of 8,718 pins over | signoff_third |
+| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 68.4 ps, 174 of 1,512 over at SS | signoff_third |
+| clock skew, `core_clk` | 10% of the period (plan) | 108.5 ps slow, 100.6 ps fast (placement parasitics) | `make check-layout`, layout_third |
+| insertion delay | 450 ps (plan) | 522.3 ps slow, 358.9 ps fast (placement parasitics) | `make check-layout`, layout_third |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; global overflow 4,710 gcells on layout_second, 731 on layout_third; layout_second's routing check found 97,193 markers | signoff_first, layout_third |
-| static IR drop | within 3% per rail | not measured: the activity run fails on layout_second's netlist | signoff_first |
-| sustained store rate | 2.0 stores a cycle | 2.00 | bench `test=workload` |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff run --only mutants,coverage` |
-| mutants | signoff's bars | passed in the full run | signoff_first |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 731 gcells of global overflow, 206,767 router violations after one pass, 91,121 markers by the routing check | layout_third, signoff_third |
+| static IR drop | within 3% per rail | 4.65% VDD, 4.90% VSS, at an entry RAM | signoff_third |
+| power | (none) | 158.1 mW at the workload's activity, 135.8 mW of it in the SRAMs | signoff_third |
+| sustained store rate | 2.0 stores a cycle | 2.00 | signoff_third (bench) |
+| coverage | 90% of lines and branches | 100% and 100% | signoff_third |
+| mutants | signoff's bars | 100% of mutants, 95% of control mutants | signoff_third |
 
-Timing before routing uses the placer's or the global router's wire estimate, and every figure rests on
-the SRAMs' typical-only Liberty with a 10% derate, so it is an estimate.
+Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
+estimates.
 
 ## What is closed and what is open
 
@@ -69,33 +69,33 @@ Closed:
 - the Murphi models of the L2 link (with replacement and two entries of one line) and of the store
   pipeline, and the two broken-L2 variants that must fail (`make model`, `make model-broken`);
 - the RTL of every unit, frozen at 99e661d;
-- the bench: all twelve runs pass through `signoff run --only lock,design,bench`; mutants 30 of 30 and
-  19 of 20; coverage 100% of lines and branches, in CI from the freeze on;
-- the project's own checks: four-state reset simulation, scan shift through all 16 chains (also on the
-  clock tree netlist of layout_third), the reset structure check, the layout check, and the cycle-exact
-  comparison against 690b5d3 (runs/compare_base.rst). Each was seen to fail on a bad input;
-- the sign-off configuration's unread inputs and crossings: structure and crossings pass on layout_second
-  (`signoff run --only structure,crossings`);
-- the first full `signoff run` with `--record` (runs/signoff_first.rst, runs/signoff.csv), every miss in
-  signoff/pending.
+- the bench: all twelve runs pass through `signoff run --only lock,design,bench`; coverage 100% of lines
+  and branches, in CI from the freeze on;
+- the project's own checks: four-state reset simulation, scan shift through all 16 chains of the final
+  netlist of layout_third, the reset structure check, the layout check, and the cycle-exact comparison
+  against 690b5d3 (runs/compare_base.rst). Each was seen to fail on a bad input;
+- two full `signoff run`s with `--record` (runs/signoff_first.rst on layout_second,
+  runs/signoff_third.rst on layout_third); every open item of the last one stands in signoff/pending;
+- on layout_third: equivalence, the RTL comparison, every gate-level run, power, structure, crossings,
+  mutants, the grid, the macros and the constraints checks pass.
 
 Open:
 
-- routing. layout_third's global route left 731 gcells of overflow along the entry RAM columns and in the
-  load pipes south-west of them; its detailed routing is running (runs/layout_third.rst);
-- timing. -218.6 ps at global route on layout_third, mostly into the banks' write data, and repair after
-  global routing has not been run on it. Hold in capture mode is not timed by the flow;
-- the clock tree against sign-off's clock-pin slew of 60 ps at TT: the leaves of the entry rows' gated
-  trees are long and thin, and the tree builder's dummy loads kept a leaf-splitting variant off them.
-  Skew (108.5 ps) and insertion delay (522.3 ps) are just over the plan's budgets;
-- every sign-off check that failed on layout_second (signoff/pending) until a full run on layout_third;
-- the IR drop, which needs a netlist whose workload passes;
+- routing. layout_third's global route left 731 gcells of overflow, and detailed routing 206,767
+  violations after one pass, with a second pass not converging. The violations crowd the load pipes'
+  logic south-west of the entry RAMs (runs/layout_third.rst), which the next placement must spread;
+- timing: setup -373.1 ps at SS on the drain's RAM-to-RAM path, hold to -111.3 ps at FF, no repair after
+  global routing yet, and test-mode removal from `fabric_rst_n`, which the flow does not time;
+- the clock tree against sign-off's clock-pin slew (203.8 ps against 60 at TT) and port-register skew
+  (68.4 ps against 53.6): the entry rows' gated leaves are long and thin;
+- static IR drop of 4.9% at the east entry RAM column;
 - the snoop-hold ECO revision;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
 - `make signoff` from a clean checkout has not been timed. On layout_third the stages up to detailed
   routing took about 50 minutes (placement 16 minutes at 3 threads, clock tree 20 at 6, global route 14
-  at 8), and the full sign-off run took 56 minutes at `-j 8`.
+  at 8), detailed routing 45 minutes for one pass at 14, finish, GDS and views 9, and the full sign-off
+  run 52 minutes at `-j 8`.
 
 ## Building and testing
 

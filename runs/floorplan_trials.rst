@@ -146,9 +146,20 @@ lower bank row, and its timing repair started from -480.3 ps over 4,404 endpoint
 channel_10 went on to the clock tree and global routing as :doc:`layout_third`, where ten passes left 731
 gcells of overflow, none of them in the channels.
 
+A lower density over the load pipes
+-----------------------------------
+
+The router's violations on :doc:`layout_third` crowd the load pipes, so a fourth trial (sw_density_50) put
+a partial placement blockage of 50% over the west region's lower half (x 1.35 to 47.5 um, y 1.35 to
+100 um) into the channel_10 floorplan. The global placer honours it: its fixed area rose from 16,269.6 to
+18,542.6 um2, half the blockage's area. But the placement's timing repair started from -380.6 ps over
+5,538 endpoints, against -58.4 ps over 731 for channel_10, and after 1,700 iterations it still stood at
+-141.4 ps, so the trial was stopped before global routing. Spreading the load pipes' logic lengthens the
+match and forwarding paths that it holds, so any relief of that region has to keep its timing.
+
 What went unchecked
 -------------------
 
-density_050, row_gap_16 and column_north did not go past the first pattern route, so their rip-up passes
-and detailed routing were not run. Soft blockages over the gap, cell padding in the load pipes and a
-different eviction multiplexer position were not tried.
+density_050 and row_gap_16 did not go past the first pattern route, and column_north and sw_density_50
+stopped during placement, so their rip-up passes and detailed routing were not run. Soft blockages over
+the gap, cell padding in the load pipes and a different eviction multiplexer position were not tried.

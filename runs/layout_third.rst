@@ -127,7 +127,7 @@ first pass took 38 minutes and left 206,767 violations, against 244,408 on layou
     eolKeepOut           0  35292      0  21840      0  20238      0   7444      0   1776      0    438
 
 The second pass ran at the speed of the first and stood at 202,577 violations after 30% of the die, so the
-passes were not converging and five of them would have ended too late for a sign-off run in the session.
+passes were not converging, and five of them would have left no time for a sign-off run on the result.
 The run was stopped after 60 minutes and started again with one pass (``FLOW_DROUTE_ITERATIONS=0``).
 
 A sixth of the global-route overflow of layout_second gave only 15% fewer router violations, so the

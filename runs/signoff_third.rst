@@ -76,7 +76,7 @@ Both rails miss the 3% bound at the same place, the lower half of the east entry
     note: static, with ideal supplies: VDD at the 84 points of power.sources; VSS at the 72 points of power.sources
 
 Each entry RAM draws 3 mW through its M4 supply pins, which the grid reaches only through the M5 straps
-over the column. The drop map was not read further in this session, so whether the straps over the column
+over the column. The drop map has not been read further, so whether the straps over the column
 or the distance to the feed points limit it is open.
 
 Timing

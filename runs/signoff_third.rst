@@ -62,6 +62,14 @@ Setup is met at TT (+7.4 ps) and FF (+156.7 ps), and signoff's own clock figures
 latency and 211 ps of skew at SS. Power at the workload's activity is 158.1 mW, of which the SRAMs take
 135.8 mW.
 
+The same run was then repeated on the same layout with the renewed pending list (64 minutes at ``-j 8``,
+beside a placement trial), and ended::
+
+    SIGNOFF OPEN l1d_store (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures, so every miss now stands in signoff/pending with its figure.
+
 The fault of :doc:`signoff_first` is gone: the final netlist is equivalent to the synthesized one and to
 the RTL, and every gate-level bench run passes, so the activity-based power and the static IR drop were
 measured for the first time.

@@ -31,7 +31,8 @@ failing test, and coverage runs in CI.
 ## Targets
 
 Figures come from commit 30f6eb9 and the runs named; the last full sign-off run is runs/signoff_third.rst,
-on the GDS of layout_third. The block is **not signed off**. The final netlist is equivalent to the RTL
+on the GDS of layout_third, whose verdict is SIGNOFF OPEN (21 checks pass, 7 open, all in signoff/pending).
+The block is **not signed off**. The final netlist is equivalent to the RTL
 and passes every gate-level run, and routing, timing, clock slew, port skew and IR drop are open.
 
 | target | specification | measured | run |

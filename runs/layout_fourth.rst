@@ -214,6 +214,69 @@ placement parasitics:
 
 On layout_third the same check gave 108.5 ps of skew and 522.3 ps of insertion delay at the slow corner.
 
+Where the wire goes
+-------------------
+
+After the session, ``scripts/wire_origins.tcl`` read the global-route database of this layout and charged
+the pin-box length of every signal net to the register, macro or port that it carries, through the
+buffers of placement and hold repair. Gates keep no names in the flat netlist, so their nets are grouped
+by cell type and not traced further.
+
+.. code-block:: text
+
+    total pin-box length 1327879 um
+    group                                               nets  length_um  share
+    entry_mask                                          5896     215579  16.2%
+    gates AO21x1_ASAP7_75t_L                            6455     111310   8.4%
+    gates INVx1_ASAP7_75t_L                             6976      78108   5.9%
+    entry_line                                          2579      69358   5.2%
+    u_entry_ram.g_lane.u_lane.u_macro                    650      66908   5.0%
+    u_load1.stage2_chunk_match                           679      35106   2.6%
+    head_select                                          570      30746   2.3%
+    u_load0.stage2_chunk_match                           576      28054   2.1%
+
+The entry table's byte masks (2,688 flops) carry a sixth of all wire, and the entry table's registers
+together (masks, line addresses, head select and the placement line) a quarter. Each mask bit is written
+from the ingest, read by both load pipes for forwarding and read by the drain's head multiplexer, and
+2,674 of the 2,688 mask flops drive a placement buffer. The placer put the masks beside the load pipes and
+the line addresses beside the ingest, so the two halves of an entry stand about 140 um apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - x, 10th to 90th percentile (um)
+     - y, 10th to 90th percentile (um)
+   * - ``entry_mask``
+     - 2,688
+     - 5.7 to 83.7
+     - 4.6 to 115.6
+   * - ``entry_line``
+     - 1,428
+     - 7.6 to 97.1
+     - 156.6 to 208.4
+   * - ``u_ingest``
+     - 684
+     - 1.9 to 14.1
+     - 134.2 to 181.4
+   * - ``u_load0``
+     - 615
+     - 2.6 to 142.6
+     - 4.9 to 137.4
+   * - ``head_select``
+     - 42
+     - 64.1 to 139.6
+     - 153.9 to 202.5
+
+This is the vertical traffic that overflows in the load pipes' band (x 0 to 54 um, y 42 to 102 um). It
+is fixed by the RTL's forwarding structure, which reads every entry's whole mask in both load pipes, and
+not by the layer reserves or the padding that layout_second to layout_fourth varied. Candidates for a
+further layout are a region that keeps each entry's mask and line together between the ingest and the load
+pipes, or a forwarding path that compares each entry beside its own registers and sends the load pipes
+only the result, which is an RTL change under the freeze rule and would need the cycle-exact comparison.
+Neither was tried.
+
 What went unchecked
 -------------------
 

@@ -19,8 +19,9 @@ early: place
 
 # FULL SIGN-OFF
 # The project's own checks run after sign-off on the final netlist and layout, and every one is counted.
+# The snoop-hold revision follows on the base's final database.
 signoff: gds views
-	scripts/run_checks.sh signoff-run sim-reset sim-scan-final check-layout check-resets
+	scripts/run_checks.sh signoff-run sim-reset sim-scan-final check-layout check-resets eco-signoff eco-sim-scan
 
 signoff-run: gds views
 	signoff run signoff/l1d_store.toml --out build/signoff/full --record -j 8

@@ -100,9 +100,15 @@ For the layout, fillers are taken out within 8 um of the new cells, every cell o
 their own names, and the sites between a new cell and the edges of a filler that it covers get
 single-site ``ECO_FILLER_`` cells of the same implant. ``filler_placement`` is not used, since the
 legaliser takes fillers for free space and laid new ones over those returned. Global routing runs
-incrementally, every net that gained or lost a pin loses its wires, and detailed routing is bounded
-(``ECO_DROUTE_ITERATIONS``, one pass by default), because the base's own routing is not clean yet and the
-router would otherwise work on all of its markers.
+incrementally on the nets that gained or lost a pin. Detailed routing then starts from the guides of every
+net with all signal wires removed. With the base's wires kept, it stopped on DRT-1231 at the scan input of
+an untouched base flop, and its first pass took the time and memory of a whole-block route anyway. Its
+passes are bounded by ``ECO_DROUTE_ITERATIONS`` (one pass by default), as the base's are, since the base's
+own routing is not clean.
+
+The sign-off configuration of the ECO freezes ports, pins, outline, the clock tree and the placement of the
+base. Its ``[frozen]`` exceptions are the two new flops, which join clock leaves, and the 73 base gates and
+buffers that the sweep removes, copied from the list that ``make eco`` prints.
 
 Cell budget
 -----------
@@ -155,6 +161,13 @@ Make targets
      - streams ``build/eco/flow/final/l1d_store.def`` with ``flow/finish.py``
    * - ``eco-equiv``
      - ``signoff run signoff/l1d_store_eco.toml --only equiv`` into ``build/eco/signoff_equiv``
+   * - ``eco-signoff``
+     - the full ``signoff run signoff/l1d_store_eco.toml --record`` into ``build/eco/signoff``
+   * - ``eco-sim-scan``
+     - the scan shift through all 16 chains of the ECO's final netlist
+
+``make signoff`` runs ``eco-signoff`` and ``eco-sim-scan`` after the base's checks, so that one run
+rebuilds both revisions.
 
 ``ECO_STAGE=logic`` stops ``eco/eco.tcl`` after the netlist patch and writes the database for the
 equivalence check. ``signoff/l1d_store_eco.toml`` holds the ECO's sign-off configuration, with the same
@@ -163,11 +176,8 @@ limits and modes as the base and a ``[frozen]`` table against the base's final d
 Open points
 -----------
 
-- The equivalence check (``signoff run --only equiv``) passed on the database of the netlist stage, before
-  placement and routing. It has not run on a routed ECO database.
-- The ``[frozen]`` placement item counts the swept gates as removed start cells, and they are not listed
-  under ``except``, since their names follow the base database.
-- The ``eco_cells`` goal assumes that the frozen check's figures are named ``cells_added`` and
-  ``cells_moved``, and new fill cells count as added cells there.
+- The ECO's detailed routing is one pass, as the base's is, and is not clean.
+- The ``[frozen]`` exceptions name the swept gates of the base database. A base built from other settings
+  sweeps other names, and the list must follow it.
 - A run with ``ECO_STAGE=logic`` writes the final database, so ``make eco`` sees it as up to date. That
   database must be removed before the full run.

@@ -1014,7 +1014,7 @@ foreach inst $new_cells {
 }
 
 # ROUTING
-# Every net that gained or lost a pin loses its wires and is routed again.
+# Every net that gained or lost a pin is routed again globally.
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
@@ -1034,9 +1034,18 @@ puts $log "nets rerouted: $rerouted"
 global_route -end_incremental -allow_congestion
 write_db $eco_dir/${design_name}_global.odb
 
-# The base's own routing is not clean, and the router would also work on its markers, so the
-# passes are bounded.
-set droute_iterations 1
+# The detailed router stopped on DRT-1231 at the scan input of an untouched base flop, and its first pass
+# took the time and memory of a whole-block route in any case, so every signal wire goes and the router
+# starts from the guides.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+puts $log "wires removed before detailed routing: $stripped"
+set droute_iterations 0
 if {[info exists ::env(ECO_DROUTE_ITERATIONS)]} {
   set droute_iterations $::env(ECO_DROUTE_ITERATIONS)
 }

@@ -6,12 +6,12 @@ ECO_SOURCE := $(ECO_BUILD)/source
 ECO_FLOW := $(ECO_BUILD)/flow
 ECO_STAMPS := $(ECO_BUILD)/inputs
 ECO_BASE ?= $(ECO_BASE_BUILD)/final/$(ECO_TOP).odb
-ECO_THREADS ?= 2
+ECO_THREADS ?= $(NUM_THREADS)
 
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_COPIED := rtl tb sim model tests design.json
 
-.PHONY: eco-source eco-synth eco-bench eco eco-gds eco-equiv
+.PHONY: eco-source eco-synth eco-bench eco eco-gds eco-equiv eco-signoff eco-sim-scan
 
 # INPUT STAMPS
 # As for the base flow, a step reruns when the content of its inputs changes.
@@ -82,3 +82,10 @@ $(ECO_FLOW)/final/$(ECO_TOP).gds: $(ECO_STAMPS)/gds.sha $(ECO_FLOW)/final/$(ECO_
 # The patched layout against the ECO's own synthesis.
 eco-equiv: $(ECO_FLOW)/final/$(ECO_TOP).odb
 	signoff run signoff/l1d_store_eco.toml --only equiv -j $(ECO_THREADS) --out $(ECO_BUILD)/signoff_equiv
+
+# SIGN-OFF OF THE REVISION
+eco-signoff: $(ECO_FLOW)/final/$(ECO_TOP).gds $(ECO_SOURCE)/design.json
+	signoff run signoff/l1d_store_eco.toml --out $(ECO_BUILD)/signoff --record -j 8
+
+eco-sim-scan: $(ECO_FLOW)/final/$(ECO_TOP).odb
+	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$(ECO_FLOW)/final/$(ECO_TOP).v SCAN_CHAINS=$(ECO_FLOW)/final/chains.txt

@@ -131,16 +131,52 @@ itself::
 That flop is a cell of the base, not one of the patch, and its net was not touched. There is still no
 routed ECO database, no GDS and no sign-off figure of the ECO.
 
+Routed on layout_fourth
+-----------------------
+
+The routing part of ``eco/eco.tcl`` now removes every signal wire after the incremental global route, so
+that detailed routing starts from the guides of all nets, as the base's own route did. ``make eco
+ECO_THREADS=8`` ran beside the clock tree and global route of a clean-checkout build on 14 threads, so the
+machine was oversubscribed. It took 58 minutes: 6 to detailed routing, then one pass of 52 minutes with a
+peak of 33.6 GB. DRT-1231 did not appear::
+
+    [INFO DRT-0199]   Number of violations = 95466.
+    Total wire length = 1627520 um.
+
+The base's own pass, at 14 threads, left 93,689. The netlist patch gave the same figures as before (183
+cells added, 73 swept, 114 single-site fillers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``make eco-gds``
+     - GDS written
+     - 4 min 19 s
+   * - ``make eco-sim-scan``
+     - SCAN CHECK PASS, 16 chains, no wrong value (chain 12 one flop longer)
+     - 4 min 31 s
+   * - ``make eco-equiv``
+     - PASS, 6 of 6 items, on the routed database
+     - 114 s
+   * - ``signoff run --only frozen,goals``
+     - frozen FAIL, 5 of 7 items; ``eco_cells`` = 183
+     - 263 s
+
+The frozen check counted the 73 swept gates as placement changes, and the exceptions ``FILLER_*`` and
+``eco_*`` matched no change, since fillers went back under their own names and new cells are additions,
+not changes. The configuration now lists the swept gates by name and drops the two patterns, and
+``signoff run --only frozen`` then passed 7 of 7 items (339 s). The goal ``bench_store_rate`` errs in a run
+without the bench, as expected.
+
 Not run or not passed
 ---------------------
 
-- The bench of the ECO (``make eco-bench``) was not run in this trial, and the test of the snoop hold is
-  not part of it yet.
-- The scan simulation of the patched netlist, gate-level simulation, timing and every layout check of the
-  ECO configuration were not run.
-- The equivalence check passed on the netlist stage, before placement and routing, not on a routed
-  database.
-- Detailed routing of the ECO has not completed. It stops on DRT-1231 at a base flop's scan input, and
-  the wires of that pin's net must be destroyed with the patch's own before the route is tried again.
+- The bench of the ECO ran apart (:doc:`eco_bench`), not in this trial.
+- Gate-level simulation, timing and every layout check of the ECO configuration were not run.
+- The ECO's routing is one pass, as the base's is, and leaves 95,466 router violations. No full sign-off
+  run of the ECO has been made.
 - The script's simulation is no proof. One false match got through it, and only the equivalence check
   found it.

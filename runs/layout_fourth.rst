@@ -269,7 +269,7 @@ the line addresses beside the ingest, so the two halves of an entry stand about 
      - 64.1 to 139.6
      - 153.9 to 202.5
 
-This is the vertical traffic that overflows in the load pipes' band (x 0 to 54 um, y 42 to 102 um). It
+This traffic runs north and south through the load pipes' band (x 0 to 54 um, y 42 to 102 um), where the vertical overflow stands. It
 is fixed by the RTL's forwarding structure, which reads every entry's whole mask in both load pipes, and
 not by the layer reserves or the padding that layout_second to layout_fourth varied. Candidates for a
 further layout are a region that keeps each entry's mask and line together between the ingest and the load

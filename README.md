@@ -58,7 +58,7 @@ in signoff/pending.
 | sustained store rate | 2.0 stores a cycle | 2.00 | signoff_fourth (bench) |
 | coverage | 90% of lines and branches | 100% and 100% | signoff_fourth |
 | mutants | signoff's bars | 100% of mutants, 95% of control mutants | signoff_fourth |
-| ECO cells | at most 300 added or moved | 183 cells added (2 flops), none moved, 73 dead gates swept, 114 single-site fillers | runs/eco_trial.rst |
+| ECO cells | at most 300 added or moved | 183 cells added (2 flops), none moved, 73 dead gates swept (`eco_cells` = 183 by the frozen check) | runs/eco_trial.rst |
 
 Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
 estimates.
@@ -83,8 +83,9 @@ Closed:
 - on layout_fourth: equivalence, the RTL comparison, every gate-level run, power, structure, crossings,
   mutants, the grid, the macros and the constraints checks pass;
 - the snoop-hold ECO's RTL and bench patches (`eco/`): `test=snoop_hold` fails on the base RTL and passes
-  with every other run on the ECO RTL (runs/eco_bench.rst), and the netlist patch of the base layout
-  passes sign-off's equivalence against the ECO's synthesis (runs/eco_trial.rst).
+  with every other run on the ECO RTL (runs/eco_bench.rst); the ECO on layout_fourth is routed and
+  streamed to GDS, and its routed database passes sign-off's equivalence and frozen checks and the scan
+  shift through all 16 chains (runs/eco_trial.rst).
 
 Open:
 
@@ -98,12 +99,11 @@ Open:
 - the clock tree against sign-off's clock-pin slew (354.9 ps against 60 at TT) and port-register skew
   (148.7 ps against 53.6); the wider placement of layout_fourth lengthened the tree by about 125 ps;
 - static IR drop of 4.9% at the east entry RAM column;
-- the snoop-hold ECO's layout: on layout_fourth the patch was placed and globally routed, and its
-  detailed routing stops on DRT-1231 at a base flop's scan input (runs/eco_trial.rst), so there is no
-  routed ECO database, GDS or ECO sign-off run yet;
+- the snoop-hold ECO's sign-off: its routing is one pass, as the base's is (95,466 router violations),
+  and no full sign-off run of the ECO has been made;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
-- `make signoff` from a clean checkout has not been timed, and it does not build the ECO. On layout_fourth
+- `make signoff` now also builds and signs off the ECO, and no clean-checkout run of it has finished. On layout_fourth
   the stages took: synthesis to scan 6 minutes, placement 10 at 3 threads, the clock tree 26 at 6, global
   route 26 at 8, detailed routing 30 for one pass at 14, finish, GDS and views 17 at 8, and
   `make signoff` on the built layout 93 minutes (84 for the sign-off run at `-j 8`, 9 for the project's
@@ -120,7 +120,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 | `make check` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow to placement, the floorplan check and the early sign-off |
 | `make place`, `make cts`, `make grt`, `make route` | the flow under `build/flow`, each stage from the last one's database |
 | `make gds views` | the final database, netlists, SPEF, abstract LEF, GDS, a Liberty view for each corner and an SDC for each mode |
-| `make signoff` | the whole flow to GDS and the views, a full `signoff run --record`, then the project's own checks on the final netlist and layout |
+| `make signoff` | the whole flow to GDS and the views, a full `signoff run --record`, the project's own checks on the final netlist and layout, then the same for the ECO |
 | `make layout-image` | the picture of the routed layout from the final GDS |
 | `make model`, `make model-broken` | both Murphi models, and the two broken-L2 variants that must fail |
 | `make sim-reset` | four-state reset check in Icarus |
@@ -129,7 +129,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 | `make check-layout`, `make check-resets`, `make check-floorplan` | the project's own layout, reset and floorplan checks |
 | `make power-sources` | the IR feed points of the assumed bump plan, from the power grid |
 | `make eco-source`, `make eco-synth`, `make eco-bench` | the snoop-hold revision: patched copy of the sources under `build/eco`, its synthesis, and its bench through `signoff/l1d_store_eco.toml` |
-| `make eco`, `make eco-equiv` | the ECO's patch on the base's final database, and its equivalence with the ECO synthesis |
+| `make eco`, `make eco-gds`, `make eco-equiv` | the ECO's patch on the base's final database, routed from the guides of every net, its GDS, and its equivalence with the ECO synthesis |
+| `make eco-signoff`, `make eco-sim-scan` | the ECO's full `signoff run --record` and its scan shift, both part of `make signoff` |
 
 `NUM_THREADS` (default 8) sets the flow's threads, and runs repeat exactly only at a fixed count. A stage
 runs again when the content of its inputs changes. `FLOW_ROUTE_REPAIR=0` leaves out the repair after

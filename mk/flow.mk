@@ -24,13 +24,14 @@ endef
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so a
-# fresh checkout over a kept build folder goes on where the build stopped.
+# fresh checkout over a kept build folder goes on where the build stopped. The
+# router's pass count is an input of the routing stage too.
 FLOW_STAMPS := $(FLOW_BUILD)/inputs
 
 define content_stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); $(if $(3),echo "$(3)";) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -41,7 +42,7 @@ $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,grt,flow/grt.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
-$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS),FLOW_DROUTE_ITERATIONS=$(FLOW_DROUTE_ITERATIONS)))
 $(eval $(call content_stamp,finish,flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,views,flow/views.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,gds,flow/finish.py))

@@ -219,6 +219,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - \-
      - 73,256 (routing check)
      - 10,283 (signoff)
+   * - :doc:`layout_fifth`
+     - 99e661d
+     - 42
+     - ``make signoff`` from a clean checkout, four routing passes, full signoff run
+     - 52,343
+     - -388.5 (signoff, SS)
+     - -805.9
+     - -334.6 ps (SS), -313.5 ps (FF), 5,082 buffers
+     - 47,157 (strict reserves)
+     - 30,147 after pass 3; 30,283 (routing check)
+     - 10,283 (signoff)
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

@@ -10,8 +10,8 @@ lane RAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run layout_fourth (metals M3 to M7, macro outlines in black), drawn
-from its GDS by `make layout-image`. It is not clean: its detailed routing was one pass and left 93,689
+The picture is the routed layout of run layout_fifth (metals M3 to M7, macro outlines in black), drawn
+from its GDS by `make layout-image`. It is not clean: four passes of detailed routing left 30,147
 violations.
 
 ## RTL freeze
@@ -30,34 +30,35 @@ failing test, and coverage runs in CI.
 
 ## Targets
 
-Figures come from commit 6cd804b and the runs named; the last full sign-off run is runs/signoff_fourth.rst,
-on the GDS of layout_fourth, whose verdict is SIGNOFF OPEN (21 checks pass, 7 open, every open item in
-signoff/pending). The block is **not signed off**. The final netlist is equivalent to the RTL and passes
-every gate-level run, and routing, timing, clock slew, port skew and IR drop are open. Routing has now
-missed on three layouts (layout_second, layout_third, layout_fourth), and its best figure and cause stand
-in signoff/pending.
+Figures come from commit cabff07 (flow of 6cd804b) and the runs named. The last full sign-off run is part
+of runs/layout_fifth.rst, a `make signoff` from a clean checkout whose routing ran four passes. Its verdict
+is SIGNOFF OPEN (20 checks pass, 7 open, every open item in signoff/pending; the lock check does not apply
+in a checkout without the lock folder). The block is **not signed off**. The final netlist is equivalent
+to the RTL and passes every gate-level run, and routing, timing, clock slew, port skew and IR drop are
+open. Routing has missed on three layouts (layout_second, layout_third, layout_fourth, which layout_fifth
+routes further), and its best figure and cause stand in signoff/pending.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -362.8 ps at SS (5,796 endpoints), -137.2 ps at TT, -15.0 ps at FF | signoff_fourth |
-| fabric clock | 400 MHz | +737.4 ps at SS (flow's extraction) | layout_fourth |
-| hold, also at FF | no violation | -355.9 ps at SS, -331.3 ps at FF behind two clock leaves that routing stretched; removal -317.5 ps in capture | signoff_fourth |
-| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | signoff_fourth |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -388.5 ps at SS (5,834 endpoints), -177.9 ps at TT, -55.0 ps at FF | layout_fifth |
+| fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction) | layout_fifth |
+| hold, also at FF | no violation | -334.6 ps at SS, -313.5 ps at FF on load-pipe scan inputs; removal -316.7 ps in capture | layout_fifth |
+| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_fifth |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
-| starting utilization | 56% | 56.0%; 64.1% routed (check-layout), 64.6% (sign-off) | `make check-layout`, signoff_fourth |
-| SLVT share | at most 25% of cells | 1.74% of cells, 1.77% of area | `make check-layout`, layout_fourth |
-| clock-pin slew at TT | 60 ps (sign-off) | 354.9 ps, 1,695 of 8,718 pins over | signoff_fourth |
-| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 148.7 ps, 687 of 1,513 over at SS | signoff_fourth |
-| clock skew, `core_clk` | 10% of the period (plan) | 182.1 ps slow, 168.6 ps fast (placement parasitics) | `make check-layout`, layout_fourth |
-| insertion delay | 450 ps (plan) | 669.7 ps slow, 449.8 ps fast (placement parasitics) | `make check-layout`, layout_fourth |
+| starting utilization | 56% | 56.0%; 64.1% routed (check-layout), 64.6% (sign-off) | `make check-layout`, layout_fifth |
+| SLVT share | at most 25% of cells | 1.74% of cells, 1.77% of area | `make check-layout`, layout_fifth |
+| clock-pin slew at TT | 60 ps (sign-off) | 335.3 ps, 1,669 of 8,718 pins over | layout_fifth |
+| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 146.9 ps, 687 of 1,513 over at SS | layout_fifth |
+| clock skew, `core_clk` | 10% of the period (plan) | 182.1 ps slow, 168.6 ps fast (placement parasitics) | `make check-layout`, layout_fifth |
+| insertion delay | 450 ps (plan) | 669.7 ps slow, 449.8 ps fast (placement parasitics) | `make check-layout`, layout_fifth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 93,689 router violations after one pass (206,767 on layout_third), 73,256 markers and 19,748 shorts by the routing check | layout_fourth, signoff_fourth |
-| static IR drop | within 3% per rail | 4.64% VDD, 4.90% VSS, at an entry RAM | signoff_fourth |
-| power | (none) | 160.3 mW at the workload's activity, 135.9 mW of it in the SRAMs | signoff_fourth |
-| sustained store rate | 2.0 stores a cycle | 2.00 | signoff_fourth (bench) |
-| coverage | 90% of lines and branches | 100% and 100% | signoff_fourth |
-| mutants | signoff's bars | 100% of mutants, 95% of control mutants | signoff_fourth |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 30,147 router violations after four passes (93,689 after one), 30,283 markers and 9,295 shorts by the routing check; 488 LVS shorts; 1,890 DRC markers outside the stock classes | layout_fifth |
+| static IR drop | within 3% per rail | 4.64% VDD, 4.90% VSS, at an entry RAM | layout_fifth |
+| power | (none) | 160.4 mW at the workload's activity, 135.9 mW of it in the SRAMs | layout_fifth |
+| sustained store rate | 2.0 stores a cycle | 2.00 | layout_fifth (bench) |
+| coverage | 90% of lines and branches | 100% and 100% | layout_fifth |
+| mutants | signoff's bars | 100% of mutants, 95% of control mutants | layout_fifth |
 | ECO cells | at most 300 added or moved | 183 cells added (2 flops), none moved, 73 dead gates swept (`eco_cells` = 183 by the frozen check) | runs/eco_trial.rst |
 
 Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
@@ -78,9 +79,13 @@ Closed:
 - the project's own checks: four-state reset simulation, scan shift through all 16 chains, the reset
   structure check, the layout check, and the cycle-exact comparison against 690b5d3
   (runs/compare_base.rst). Each was seen to fail on a bad input;
-- three full `signoff run`s with `--record` (runs/signoff_first.rst, runs/signoff_third.rst,
-  runs/signoff_fourth.rst); every open item of the last one stands in signoff/pending;
-- on layout_fourth: equivalence, the RTL comparison, every gate-level run, power, structure, crossings,
+- four full `signoff run`s with `--record` (runs/signoff_first.rst, runs/signoff_third.rst,
+  runs/signoff_fourth.rst, runs/layout_fifth.rst); every open item of the last one stands in
+  signoff/pending;
+- `make signoff` of the base from a clean checkout of cabff07: 4 hours 47 minutes at 14 threads with
+  four routing passes, 65 minutes of it sign-off (runs/layout_fifth.rst). It reproduced layout_fourth up
+  to the first routing pass;
+- on layout_fifth: equivalence, the RTL comparison, every gate-level run, power, structure, crossings,
   mutants, the grid, the macros and the constraints checks pass;
 - the snoop-hold ECO's RTL and bench patches (`eco/`): `test=snoop_hold` fails on the base RTL and passes
   with every other run on the ECO RTL (runs/eco_bench.rst); the ECO on layout_fourth is routed and
@@ -90,24 +95,21 @@ Closed:
 Open:
 
 - routing, missed on three layouts. One routing pass left 244,408 violations on layout_second, 206,767
-  on layout_third and 93,689 on layout_fourth, whose cells are padded and whose placer and router keep
-  track reserves (runs/layout_fourth.rst). The west half's logic needs more tracks than it has, and the
-  entry RAM columns, over which only M6 runs west to east, limit how far it can spread. Further passes of
-  the router were not run on layout_fourth;
-- timing: setup -362.8 ps at SS, hold to -355.9 ps behind two clock leaves that routing stretched, no
-  repair after global routing, and test-mode removal from `fabric_rst_n`, which the flow does not time;
-- the clock tree against sign-off's clock-pin slew (354.9 ps against 60 at TT) and port-register skew
-  (148.7 ps against 53.6); the wider placement of layout_fourth lengthened the tree by about 125 ps;
+  on layout_third and 93,689 on layout_fourth; four passes on the same layout (layout_fifth) left 30,147,
+  falling by two thirds. The entry table's byte masks, which both load pipes and the drain read, carry a
+  sixth of the wire (runs/layout_fourth.rst), and the entry RAM columns, over which only M6 runs west to
+  east, limit how far the west half's logic can spread. Passes beyond the fourth were not run;
+- timing: setup -388.5 ps at SS, hold -334.6 ps on load-pipe scan inputs, no repair after global routing,
+  and test-mode removal from `fabric_rst_n`, which the flow does not time;
+- the clock tree against sign-off's clock-pin slew (335.3 ps against 60 at TT) and port-register skew
+  (146.9 ps against 53.6), and the layout check's skew (182.1 ps) and insertion delay (669.7 ps);
 - static IR drop of 4.9% at the east entry RAM column;
-- the snoop-hold ECO's sign-off: its routing is one pass, as the base's is (95,466 router violations),
-  and no full sign-off run of the ECO has been made;
+- the snoop-hold ECO's sign-off: it was routed on layout_fourth with one pass (95,466 router
+  violations), and no full sign-off run of the ECO has been made;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
-- `make signoff` now also builds and signs off the ECO, and no clean-checkout run of it has finished. On layout_fourth
-  the stages took: synthesis to scan 6 minutes, placement 10 at 3 threads, the clock tree 26 at 6, global
-  route 26 at 8, detailed routing 30 for one pass at 14, finish, GDS and views 17 at 8, and
-  `make signoff` on the built layout 93 minutes (84 for the sign-off run at `-j 8`, 9 for the project's
-  own checks).
+- the ECO in `make signoff`: the target now builds and signs off the ECO too, and no clean-checkout run
+  of that has been made. The ECO's base should move to layout_fifth, the best routed database.
 
 ## Building and testing
 

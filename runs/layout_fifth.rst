@@ -6,8 +6,8 @@ We cloned commit cabff07 into an empty folder and ran the whole flow and sign-of
     make -j 4 signoff NUM_THREADS=14 FLOW_ROUTE_REPAIR=0 FLOW_DROUTE_ITERATIONS=3
 
 This is the first ``make signoff`` from a clean checkout, and the first route of this design beyond the
-router's third pass. The checkout had no ``build/`` folder and no folder beside it with the locked
-limits, so sign-off reported the lock check as not applicable. The flow is that of 6cd804b, the same as
+router's third pass. The checkout had no ``build/`` folder, and sign-off found no lock to compare
+there, so it reported the lock check as not applicable. The flow is that of 6cd804b, the same as
 for :doc:`layout_fourth`, and the routing stage ran four passes instead of one. The Makefile of cabff07
 does not build the ECO, so the snoop-hold revision is not part of this run.
 

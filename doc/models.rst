@@ -86,7 +86,7 @@ It leaves out the following.
 - The specification's ``OWN_CREDITS`` is 4, and the model has two credits for its three entries, so the
   limit binds.
 - The array has one set of one way. With two ways and two entries the run had passed 3.6 million
-  states after 100 s with its queue still growing, so we cut it to one way. A line that comes back
+  states after 100 s with its queue still growing, so the model was cut to one way. A line that comes back
   therefore always takes the way that it had.
 - An eviction read is one step, taken at a snoop's acknowledgment, so the model relies on the L2 waiting
   for ``evict_rvalid`` before it fills the way again.
@@ -139,7 +139,7 @@ The model is reduced as follows.
 - At four entries the free-entry condition of ``st0_ready`` alone keeps a third pair out while the
   skid register is full, so the model does not exercise the skid condition. Without it the model
   finds no error at four or five entries. A run at six entries without it finds a st1 placed four
-  cycles after its handshake. We did not run six entries with the condition, so the testbench must
+  cycles after its handshake. Six entries with the condition were not run, so the testbench must
   cover it.
 - The snoop hold of the ECO revision is left out.
 
@@ -228,7 +228,7 @@ visibility bound and its table of requests that meet should read so.
 Decisions for the specification
 -------------------------------
 
-Besides the three rules above, we had to decide these points, and the specification should state
+Besides the three rules above, the models had to decide these points, and the specification should state
 them.
 
 - The specification does not say how ``st0_ready`` foresees a waiting st1. In the model,
@@ -237,7 +237,7 @@ them.
   A pair accepted in cycle t counts as two waiting stores, and whether its st1 will wait is not
   foreseen. The skid register takes the next pair instead. With this rule every store is placed by
   cycle t+3. The other reading, in which ready falls in the cycle after a pair that writes one chunk
-  of two lines, leaves the skid register unused. We did not model it.
+  of two lines, leaves the skid register unused. It was not modelled.
 - A grant sampled in cycle g waits in the granted state for the beat held in cycle g+1. A beat accepted
   at edge g+2 came after the grant and does not hold it.
 - A drain write that a snoop cancels still takes the line's banks at edge c+2, so a load on them
@@ -303,7 +303,7 @@ The second trace:
 Checks that can fail
 --------------------
 
-We changed one rule at a time to see that the checks catch it. The ``l2_link`` rows were run again on
+One rule at a time was changed to see that the checks catch it. The ``l2_link`` rows were run again on
 the model with three entries and one way.
 
 .. list-table::

@@ -2,8 +2,8 @@ Cycle-exact comparison against 690b5d3
 ======================================
 
 The entry rows' clock gates now open for every row that a placement may write, and the reset
-synchronizers gained two retiming flops (commit ce22b44). We compared the RTL of 30a2027, which holds
-those changes, with the RTL of 690b5d3 under one seeded workload in Icarus::
+synchronizers gained two retiming flops (commit ce22b44). The RTL of 30a2027, which holds
+those changes, was compared with the RTL of 690b5d3 under one seeded workload in Icarus::
 
   make compare-base COMPARE_BASE=690b5d3 COMPARE_SEED=1
 
@@ -35,5 +35,5 @@ A copy of the current RTL with ``snp_ack`` delayed by one register gave its firs
 cycle 1443, so the comparison does catch a one-cycle change.
 
 The data array is not filled ahead of the loads, so bytes of frames that the responder has not yet
-filled read as X in both revisions and are compared as X. We did not run a reset of one domain alone,
-the ECO revision or other seeds.
+filled read as X in both revisions and are compared as X. A reset of one domain alone,
+the ECO revision and other seeds were not run.

@@ -154,7 +154,7 @@ ECO RTL the drain run's snoops during the read-modify-write are held as well (8 
 passed with the ECO RTL only after one expectation of the case was corrected: with an owned younger entry
 of ``A``, a snoop in c+3 meets that entry's own claim in c+4 and is held, which the model had predicted.
 
-We also planted a fault in a scratch copy of the bench on the ECO RTL, passing every acknowledgment that
+A fault was also planted in a scratch copy of the bench on the ECO RTL, passing every acknowledgment that
 comes three or more cycles after its snoop one cycle late. The case then fails with ``snoop of cycle 1839
 (line 000000035c000182) not acknowledged in cycle 1843``, so a hold of five cycles is caught.
 

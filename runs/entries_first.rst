@@ -24,7 +24,7 @@ nearest the planned 50,000 cells.
      - 7,870
 
 Each entry costs about 760 cells, mostly its line, mask and state flops and its share of the two load
-pipes' compare. We took 39 at first, and a second trial on the next RTL moved the choice to 45, at which the first
+pipes' compare. The first choice was 39, and a second trial on the next RTL moved the choice to 45, at which the first
 placement ran. The RTL then changed (registered window
 masks, the claimed-line copy, the two-stage ingest), so the count per entry moved, and the choice was made
 again in the record of the final synthesis.

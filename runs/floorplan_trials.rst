@@ -162,7 +162,7 @@ One track model for placer and router
 
 The router's conflicts on :doc:`layout_third` stood mostly on M2 and M3 (shorts 23,853 and 17,898,
 end-of-line keep-outs 35,292 and 21,840), where global routing had a flat 10% reserve and the placer none.
-We gave the placer and the router one model: M2 keeps 50% of its tracks back, M3 35%, M4 to M7 20%. Four
+The placer and the router were then given one model: M2 keeps 50% of its tracks back, M3 35%, M4 to M7 20%. Four
 placements of the layout_third netlist (flow 30f6eb9, 3 threads each) then tried cell padding and density
 with that model.
 

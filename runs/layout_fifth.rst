@@ -1,7 +1,7 @@
 Fifth layout: make signoff from a clean checkout
 ================================================
 
-We cloned commit cabff07 into an empty folder and ran the whole flow and sign-off there with one command::
+Commit cabff07 was cloned into an empty folder, and the whole flow and sign-off ran there with one command::
 
     make -j 4 signoff NUM_THREADS=14 FLOW_ROUTE_REPAIR=0 FLOW_DROUTE_ITERATIONS=3
 

@@ -67,7 +67,7 @@ Skew at the slow corner is still 1.4 ps over the plan's 107.1 ps, and insertion 
 With placement parasitics and the typical libraries, 284 of 8,712 flops see more than 60 ps of clock slew,
 the sign-off limit, worst 122.4 ps at ``entry_mask[1715]``. All of them hang on leaves of the entry
 rows' gated trees: the leaf buffer's own output slew is 14 ps, and the rest is the wire of a leaf whose
-16 flops span 34 x 46 um. A script of our own found all 1,487 port registers within 53.6 ps of the mean
+16 flops span 34 x 46 um. The project's own script found all 1,487 port registers within 53.6 ps of the mean
 arrival at SS, with placement parasitics.
 
 A variant of the stage (cts_split) split every gated leaf wider than 40 um (half perimeter) and gave each

@@ -18,7 +18,7 @@ if {[info exists ::env(CHECK_FLOORPLAN_DB)]} {
 }
 
 # BOUNDS
-# The specification sets no figure for skew or insertion delay. We hold each clock's skew to a tenth
+# The specification sets no figure for skew or insertion delay. The plan holds each clock's skew to a tenth
 # of its period, and insertion delay to 450 ps, so that the 5% derate on the block's own tree costs a
 # port path at most about 23 ps.
 set skew_share 0.10

@@ -230,6 +230,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 47,157 (strict reserves)
      - 30,147 after pass 3; 30,283 (routing check)
      - 10,283 (signoff)
+   * - :doc:`cts_split`
+     - 99e661d
+     - 42
+     - clock tree and global route with cloned clock gates (trial, not adopted)
+     - 52,343 and 57 gate clones
+     - -127.9 after the tree; -329.2 at global route
+     - -882.6
+     - -107.8 ps at global route, 3,081 buffers
+     - 48,648 (strict reserves)
+     - \-
+     - 23,601
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

@@ -8,6 +8,7 @@ set bin 20.0
 set nx 9
 set ny 11
 for {set i 0} {$i < $nx} {incr i} { for {set j 0} {$j < $ny} {incr j} { set cell($i,$j) 0.0; set blocked($i,$j) 0.0 } }
+# Blocked area is counted on a 1 um raster, so overlapping halos count once.
 proc add_box {arr x0 y0 x1 y1} {
   upvar $arr a
   global bin nx ny
@@ -19,15 +20,28 @@ proc add_box {arr x0 y0 x1 y1} {
     }
   }
 }
+set raster [dict create]
 foreach inst [$block getInsts] {
   set m [$inst getMaster]
   set b [$inst getBBox]
   set x0 [expr {[$b xMin]/1000.0}]; set y0 [expr {[$b yMin]/1000.0}]
   set x1 [expr {[$b xMax]/1000.0}]; set y1 [expr {[$b yMax]/1000.0}]
   if {[$m isBlock]} {
-    add_box blocked [expr {$x0-2}] [expr {$y0-2}] [expr {$x1+2}] [expr {$y1+2}]
+    for {set x [expr {int(floor($x0-2))}]} {$x < int(ceil($x1+2))} {incr x} {
+      for {set y [expr {int(floor($y0-2))}]} {$y < int(ceil($y1+2))} {incr y} {
+        dict set raster "$x,$y" 1
+      }
+    }
   } elseif {![string match TAP* [$m getName]] && ![string match FILL* [$m getName]]} {
     add_box cell $x0 $y0 $x1 $y1
+  }
+}
+foreach key [dict keys $raster] {
+  lassign [split $key ,] x y
+  set i [expr {int($x/$bin)}]
+  set j [expr {int($y/$bin)}]
+  if {$i < $nx && $j < $ny && $x >= 0 && $y >= 0} {
+    set blocked($i,$j) [expr {$blocked($i,$j) + 1.0}]
   }
 }
 puts "cell area share of free area per 20 um bin (row = y from top, column = x)"

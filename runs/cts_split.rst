@@ -96,6 +96,16 @@ and with the clones 4.5 ps after it, so the paths into the masks lost about 10 p
 the long row trees gave them. Why the global route's TNS loses far more than the tree stage was not
 traced.
 
+Without the entry rows
+----------------------
+
+A second variant (``FLOW_SPLIT_SKIP='u_entries.*'`` in the trial's copy of the script, four threads, beside
+the sign-off run of layout_sixth) cloned only the 15 gates outside the entry table. After the tree, the
+median arrivals were 530.4 ps ungated and 550.6 ps gated, setup after the tree's repair -65.4 ps (base
+-62.2, all clones -84.7) and hold repair inserted 4,409 buffers (base 5,082, all clones 3,081). So most of
+the setup loss comes with the entry rows' clones, and most of the hold gain too. Its global route had not
+finished when this record was written, and its figures at global route are not known.
+
 Not adopted
 -----------
 

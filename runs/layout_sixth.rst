@@ -72,8 +72,8 @@ The clock tree and global route shared the machine with the one-thread trial of 
      - 17:31:54
      - 10.0
    * - sign-off run at ``-j 8``
-     - SIGNOFF_END
-     - SIGNOFF_MINUTES
+     - 18:44:49
+     - 72.9
 
 Detailed routing
 ----------------
@@ -158,9 +158,11 @@ Sign-off
 --------
 
 The sign-off run (``signoff run signoff/l1d_store.toml --record -j 8``) ran beside the project's own checks
-and the one-thread trial of :doc:`cts_split`::
+and a four-thread clock-tree trial, and took 73 minutes, against 65 for layout_fifth. The lock check
+passes in this checkout, which has the lock folder, so one check more passes than on layout_fifth::
 
-    VERDICT_LINE
+    SIGNOFF OPEN l1d_store (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -170,13 +172,13 @@ and the one-thread trial of :doc:`cts_split`::
      - this run (six passes)
    * - routing
      - 37 of 41 items failing, 30,283 markers and 9,295 shorts
-     - ROUTING_ROW
+     - 36 of 40 items failing, 22,197 markers; the shorts item counts 6,383 shorts
    * - lvs
      - 488 shorts, VDD to VSS among them
      - 315 shorts, VDD to VSS among them
    * - drc
      - 16 of 19 rules failing, 1,890 markers outside the stock classes (M4.S.2 746, M5.S.2 308)
-     - 15 of 18 rules failing, DRC_TOTAL markers outside the stock classes (M4.S.2 548, M5.S.2 236)
+     - 15 of 18 rules failing, 1,341 markers outside the stock classes (M4.S.2 548, M5.S.2 236)
    * - slack, setup (func)
      - -388.5 ps SS (5,834 endpoints, TNS -805.9 ns), -177.9 ps TT, -55.0 ps FF
      - -391.7 ps SS (5,837 endpoints, TNS -806.8 ns), -181.2 ps TT, -58.4 ps FF
@@ -203,7 +205,7 @@ and the one-thread trial of :doc:`cts_split`::
      - VDD 4.64%, VSS 4.90%, at entry RAM lane 6
    * - power at the workload's activity
      - 160.4 mW (SRAMs 135.9 mW)
-     - POWER_ROW
+     - 160.4 mW (SRAMs 135.9 mW)
 
 Two more passes took a further third of the LVS shorts and a quarter of the DRC markers away. Timing did
 not move: the clock leaves that routing stretched in the west half (``clkbuf_leaf_25_core_clk`` 231.8 ps,

@@ -230,6 +230,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 47,157 (strict reserves)
      - 30,147 after pass 3; 30,283 (routing check)
      - 10,283 (signoff)
+   * - :doc:`layout_sixth`
+     - 99e661d
+     - 42
+     - the flow again from a541176, six routing passes, full signoff run
+     - 52,343
+     - -391.7 (signoff, SS)
+     - -806.8
+     - -334.6 ps (SS), -313.5 ps (FF), 5,082 buffers
+     - 47,157 (strict reserves)
+     - 22,030 after pass 5; 22,197 (routing check)
+     - 10,283 (signoff)
    * - :doc:`cts_split`
      - 99e661d
      - 42

@@ -10,8 +10,8 @@ lane RAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run layout_fifth (metals M3 to M7, macro outlines in black), drawn
-from its GDS by `make layout-image`. It is not clean: four passes of detailed routing left 30,147
+The picture is the routed layout of run layout_sixth (metals M3 to M7, macro outlines in black), drawn
+from its GDS by `make layout-image`. It is not clean: six passes of detailed routing left 22,030
 violations.
 
 ## RTL freeze
@@ -30,35 +30,34 @@ failing test, and coverage runs in CI.
 
 ## Targets
 
-Figures come from commit cabff07 (flow of 6cd804b) and the runs named. The last full sign-off run is part
-of runs/layout_fifth.rst, a `make signoff` from a clean checkout whose routing ran four passes. Its verdict
-is SIGNOFF OPEN (20 checks pass, 7 open, every open item in signoff/pending; the lock check does not apply
-in a checkout without the lock folder). The block is **not signed off**. The final netlist is equivalent
+Figures come from commit a541176 (flow of 6cd804b) and the runs named. The last full sign-off run is part
+of runs/layout_sixth.rst, whose routing ran six passes on the global route of layout_fourth and
+layout_fifth. Its verdict is SIGNOFF OPEN (21 checks pass, 7 open, every open item in signoff/pending). The block is **not signed off**. The final netlist is equivalent
 to the RTL and passes every gate-level run, and routing, timing, clock slew, port skew and IR drop are
 open. Routing has missed on three layouts (layout_second, layout_third, layout_fourth, which layout_fifth
-routes further), and its best figure and cause stand in signoff/pending.
+and layout_sixth route further), and its best figure and cause stand in signoff/pending.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -388.5 ps at SS (5,834 endpoints), -177.9 ps at TT, -55.0 ps at FF | layout_fifth |
-| fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction) | layout_fifth |
-| hold, also at FF | no violation | -334.6 ps at SS, -313.5 ps at FF on load-pipe scan inputs; removal -316.7 ps in capture | layout_fifth |
-| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_fifth |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -391.7 ps at SS (5,837 endpoints), -181.2 ps at TT, -58.4 ps at FF | layout_sixth |
+| fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction of layout_fifth; not read again) | layout_fifth |
+| hold, also at FF | no violation | -334.6 ps at SS, -313.5 ps at FF on load-pipe scan inputs; removal -316.7 ps in capture | layout_sixth |
+| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_sixth |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
-| starting utilization | 56% | 56.0%; 64.1% routed (check-layout), 64.6% (sign-off) | `make check-layout`, layout_fifth |
-| SLVT share | at most 25% of cells | 1.74% of cells, 1.77% of area | `make check-layout`, layout_fifth |
-| clock-pin slew at TT | 60 ps (sign-off) | 335.3 ps, 1,669 of 8,718 pins over | layout_fifth |
-| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 146.9 ps, 687 of 1,513 over at SS | layout_fifth |
-| clock skew, `core_clk` | 10% of the period (plan) | 182.1 ps slow, 168.6 ps fast (placement parasitics) | `make check-layout`, layout_fifth |
-| insertion delay | 450 ps (plan) | 669.7 ps slow, 449.8 ps fast (placement parasitics) | `make check-layout`, layout_fifth |
+| starting utilization | 56% | 56.0%; 64.1% routed (check-layout), 64.6% (sign-off) | `make check-layout`, layout_sixth |
+| SLVT share | at most 25% of cells | 1.74% of cells, 1.77% of area | `make check-layout`, layout_sixth |
+| clock-pin slew at TT | 60 ps (sign-off) | 335.3 ps, 1,674 of 8,718 pins over | layout_sixth |
+| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 146.8 ps, 687 of 1,513 over at SS | layout_sixth |
+| clock skew, `core_clk` | 10% of the period (plan) | 182.1 ps slow, 168.6 ps fast (placement parasitics) | `make check-layout`, layout_sixth |
+| insertion delay | 450 ps (plan) | 669.7 ps slow, 449.8 ps fast (placement parasitics) | `make check-layout`, layout_sixth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 30,147 router violations after four passes (93,689 after one), 30,283 markers and 9,295 shorts by the routing check; 488 LVS shorts; 1,890 DRC markers outside the stock classes | layout_fifth |
-| static IR drop | within 3% per rail | 4.64% VDD, 4.90% VSS, at an entry RAM | layout_fifth |
-| power | (none) | 160.4 mW at the workload's activity, 135.9 mW of it in the SRAMs | layout_fifth |
-| sustained store rate | 2.0 stores a cycle | 2.00 | layout_fifth (bench) |
-| coverage | 90% of lines and branches | 100% and 100% | layout_fifth |
-| mutants | signoff's bars | 100% of mutants, 95% of control mutants | layout_fifth |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 22,030 router violations after six passes (93,689 after one, 30,147 after four), 22,197 markers and 6,383 shorts by the routing check; 315 LVS shorts; 1,341 DRC markers outside the stock classes | layout_sixth |
+| static IR drop | within 3% per rail | 4.64% VDD, 4.90% VSS, at an entry RAM | layout_sixth |
+| power | (none) | 160.4 mW at the workload's activity, 135.9 mW of it in the SRAMs | layout_sixth |
+| sustained store rate | 2.0 stores a cycle | 2.00 | layout_sixth (bench) |
+| coverage | 90% of lines and branches | 100% and 100% | layout_sixth |
+| mutants | signoff's bars | 100% of mutants, 95% of control mutants | layout_sixth |
 | ECO cells | at most 300 added or moved | 183 cells added (2 flops), none moved, 73 dead gates swept (`eco_cells` = 183 by the frozen check) | runs/eco_trial.rst |
 
 Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
@@ -79,14 +78,15 @@ Closed:
 - the project's own checks: four-state reset simulation, scan shift through all 16 chains, the reset
   structure check, the layout check, and the cycle-exact comparison against 690b5d3
   (runs/compare_base.rst). Each was seen to fail on a bad input;
-- four full `signoff run`s with `--record` (runs/signoff_first.rst, runs/signoff_third.rst,
-  runs/signoff_fourth.rst, runs/layout_fifth.rst); every open item of the last one stands in
-  signoff/pending;
+- five full `signoff run`s with `--record` (runs/signoff_first.rst, runs/signoff_third.rst,
+  runs/signoff_fourth.rst, runs/layout_fifth.rst, runs/layout_sixth.rst); every open item of the last one
+  stands in signoff/pending;
 - `make signoff` of the base from a clean checkout of cabff07: 4 hours 47 minutes at 14 threads with
   four routing passes, 65 minutes of it sign-off (runs/layout_fifth.rst). It reproduced layout_fourth up
   to the first routing pass;
-- on layout_fifth: equivalence, the RTL comparison, every gate-level run, power, structure, crossings,
-  mutants, the grid, the macros and the constraints checks pass;
+- on layout_sixth, which ran the flow again from a541176 after the build folder was lost and reproduced
+  layout_fifth up to the fourth routing pass: equivalence, the RTL comparison, every gate-level run, power,
+  structure, crossings, mutants, the grid, the macros and the constraints checks pass;
 - the snoop-hold ECO's RTL and bench patches (`eco/`): `test=snoop_hold` fails on the base RTL and passes
   with every other run on the ECO RTL (runs/eco_bench.rst); the ECO on layout_fourth is routed and
   streamed to GDS, and its routed database passes sign-off's equivalence and frozen checks and the scan
@@ -95,21 +95,31 @@ Closed:
 Open:
 
 - routing, missed on three layouts. One routing pass left 244,408 violations on layout_second, 206,767
-  on layout_third and 93,689 on layout_fourth; four passes on the same layout (layout_fifth) left 30,147,
-  falling by two thirds. The entry table's byte masks, which both load pipes and the drain read, carry a
-  sixth of the wire (runs/layout_fourth.rst), and the entry RAM columns, over which only M6 runs west to
-  east, limit how far the west half's logic can spread. Passes beyond the fourth were not run;
+  on layout_third and 93,689 on layout_fourth; on the same global route, four passes left 30,147
+  (layout_fifth) and six 22,030 (layout_sixth), the last pass taking only a tenth away, and the 2,900 M6
+  shorts over the entry RAM columns did not fall after the fourth. The entry table's byte masks, which
+  both load pipes and the drain read, carry a sixth of the wire (runs/layout_fourth.rst); cell density
+  is at most 73% of the free area in any 20 um bin (runs/layout_sixth.rst), so the overflow comes from the
+  wires across the west half, and the entry RAM columns, over which only M6 runs west to east, limit how
+  far that logic can spread. More passes alone will not close it: the next layout needs a floorplan or
+  placement change;
 - timing: setup -388.5 ps at SS, hold -334.6 ps on load-pipe scan inputs, no repair after global routing,
   and test-mode removal from `fabric_rst_n`, which the flow does not time;
 - the clock tree against sign-off's clock-pin slew (335.3 ps against 60 at TT) and port-register skew
-  (146.9 ps against 53.6), and the layout check's skew (182.1 ps) and insertion delay (669.7 ps);
+  (146.8 ps against 53.6), and the layout check's skew (182.1 ps) and insertion delay (669.7 ps). Each
+  entry row's clock gate drives registers 150 um apart; a trial that clones such gates
+  (runs/cts_split.rst) cut the clock pins over 60 ps at placement parasitics from 1,201 to 168, the hold
+  buffers by 2,001 and the global route's hold miss from -359.5 to -107.8 ps, but setup TNS at global
+  route grew from -537.1 to -882.6 ns, so the flow does not use it yet;
 - static IR drop of 4.9% at the east entry RAM column;
 - the snoop-hold ECO's sign-off: it was routed on layout_fourth with one pass (95,466 router
-  violations), and no full sign-off run of the ECO has been made;
+  violations), and no full sign-off run of the ECO has been made. Its detailed route starts from the
+  guides of every net, so routing it as far as the base costs as much as the base's own six passes;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
 - the ECO in `make signoff`: the target now builds and signs off the ECO too, and no clean-checkout run
-  of that has been made. The ECO's base should move to layout_fifth, the best routed database.
+  of that has been made. The ECO's base should move to the best routed database (layout_sixth), which was
+  not kept on a machine that later sessions are sure to get back.
 
 ## Building and testing
 

@@ -252,6 +252,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 48,648 (strict reserves)
      - \-
      - 23,601
+   * - :doc:`placement_density` (12 placements)
+     - 99e661d
+     - 42
+     - placement and a global-route probe before the tree
+     - 52,343
+     - -282.1 to +2.5 (placement)
+     - -470.8 to 0
+     - \-
+     - 17,380 (density 0.70) to 71,450 (probe, three passes)
+     - \-
+     - 22,214 to 22,976
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

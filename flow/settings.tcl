@@ -113,9 +113,7 @@ set scan_place_density 0.60
 set sync_first_stage *stage1_q*
 
 # PLACE
-# A target of 0.70 keeps the load pipes' logic closer together. Before the clock tree it cut the global
-# router's overflow by a third and the wire by 4% against 0.60, at the same slack.
-set place_density 0.70
+set place_density 0.60
 set place_padding 1                     ;# sites on each side of every cell
 # The router's reserves made the placer inflate the west half's cells by half, which pushed twice as many
 # nets across the entry RAM columns, so the placer keeps the platform's flat reserve.

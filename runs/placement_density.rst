@@ -158,8 +158,9 @@ Its overflow still stands at the west column's pin edge (x 40 to 60 um) and in t
      40   533   605  2171   134     7    11     5     1     0
      20    25   606  1540   163     7     3     4     1     0
 
-The flow's placement density became 0.70 for :doc:`layout_seventh`, which judges it after the clock tree
-and global routing.
+The flow's placement density became 0.70 for :doc:`layout_seventh`, which judged it after the clock tree,
+global routing and two routing passes. Global routing overflowed a sixth less, but the router left more
+violations than at 0.60, so the density went back to 0.60.
 
 What went unchecked
 -------------------

@@ -263,6 +263,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 17,380 (density 0.70) to 71,450 (probe, three passes)
      - \-
      - 22,214 to 22,976
+   * - :doc:`layout_seventh`
+     - 99e661d
+     - 42
+     - detailed route, two of four passes (stopped)
+     - 52,343
+     - -111.6 after the tree; -587.5 at global route
+     - -349.0
+     - -40.4 ps at global route, 5,580 buffers
+     - 38,988 (strict reserves)
+     - 66,553 after pass 1
+     - 22,775 (placement)
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

@@ -274,6 +274,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 38,988 (strict reserves)
      - 66,553 after pass 1
      - 22,775 (placement)
+   * - :doc:`route_resume`
+     - 99e661d
+     - 42
+     - two more routing passes on layout_sixth's routed database (probe)
+     - 52,343
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,000 after each pass (22,030 before)
+     - \-
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

@@ -102,7 +102,12 @@ Open:
   is at most 73% of the free area in any 20 um bin (runs/layout_sixth.rst), so the overflow comes from the
   wires across the west half, and the entry RAM columns, over which only M6 runs west to east, limit how
   far that logic can spread. More passes alone will not close it: the next layout needs a floorplan or
-  placement change;
+  placement change. Twelve placement trials (runs/placement_density.rst) found none. Holding the load
+  pipes' last registers at their pins or raising the entry RAM columns doubled the overflow, and a density
+  of 0.70, which cut global-route overflow by a sixth, left 6% and 11% more router violations than 0.60
+  after the first two passes (runs/layout_seventh.rst), so the flow keeps 0.60. Two further passes on
+  layout_sixth's routed database kept its wires but left 22,000 violations after each
+  (runs/route_resume.rst);
 - timing: setup -388.5 ps at SS, hold -334.6 ps on load-pipe scan inputs, no repair after global routing,
   and test-mode removal from `fabric_rst_n`, which the flow does not time;
 - the clock tree against sign-off's clock-pin slew (335.3 ps against 60 at TT) and port-register skew

@@ -103,8 +103,32 @@ A second variant (``FLOW_SPLIT_SKIP='u_entries.*'`` in the trial's copy of the s
 the sign-off run of layout_sixth) cloned only the 15 gates outside the entry table. After the tree, the
 median arrivals were 530.4 ps ungated and 550.6 ps gated, setup after the tree's repair -65.4 ps (base
 -62.2, all clones -84.7) and hold repair inserted 4,409 buffers (base 5,082, all clones 3,081). So most of
-the setup loss comes with the entry rows' clones, and most of the hold gain too. Its global route had not
-finished when this record was written, and its figures at global route are not known.
+the setup loss comes with the entry rows' clones, and most of the hold gain too. Its global route (ten
+passes, no repair, 14 threads) was run in a later session on the saved tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - base (layout_fourth)
+     - all clones
+     - clones outside the entry table
+   * - overflow
+     - 47,157
+     - 48,648
+     - 46,815
+   * - setup WNS, TNS
+     - -320.7 ps, -537.1 ns
+     - -329.2 ps, -882.6 ns
+     - -607.9 ps, -810.0 ns
+   * - hold WNS
+     - -359.5 ps
+     - -107.8 ps
+     - -127.2 ps
+
+Without the entry rows' clones, overflow fell slightly and hold improved almost as much as with every
+clone, but setup TNS still grew by half and the worst path (the read enable of entry RAM lane 5) lost
+287 ps. Neither variant is better at global route.
 
 Not adopted
 -----------

@@ -115,7 +115,8 @@ Open:
   entry row's clock gate drives registers 150 um apart; a trial that clones such gates
   (runs/cts_split.rst) cut the clock pins over 60 ps at placement parasitics from 1,201 to 168, the hold
   buffers by 2,001 and the global route's hold miss from -359.5 to -107.8 ps, but setup TNS at global
-  route grew from -537.1 to -882.6 ns, so the flow does not use it yet;
+  route grew from -537.1 to -882.6 ns. Cloning only the gates outside the entry table gave -127.2 ps of
+  hold and -810.0 ns of setup TNS at global route, so the flow uses neither;
 - static IR drop of 4.9% at the east entry RAM column;
 - the snoop-hold ECO's sign-off: it was routed on layout_fourth with one pass (95,466 router
   violations), and no full sign-off run of the ECO has been made. Its detailed route starts from the

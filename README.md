@@ -152,8 +152,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 
 `NUM_THREADS` (default 8) sets the flow's threads, and runs repeat exactly only at a fixed count. A stage
 runs again when the content of its inputs changes, and the routing stage also when `FLOW_DROUTE_ITERATIONS` changes. `FLOW_ROUTE_REPAIR=0` leaves out the repair after
-global routing, and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of ba63925, `.ci/run` (`make check`) passed in 25.7 minutes on this machine with an empty `HOME` (4
-passed, 0 failed), over the 20 minutes aimed at, and placement reproduced 52,343 cells and WNS -4.64 ps, as in layout_fifth.
+global routing, and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of 385c447, `.ci/run` (`make check`) passed in 22.9 minutes on this machine with an empty `HOME` (4
+passed, 0 failed), over the 20 minutes aimed at, and placement reproduced 52,343 cells and WNS -4.64 ps, as in layout_sixth.
 
 ## Layout of the repository
 

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_checkpoint route
+read_checkpoint reroute
 set ::clock_tree_built 1
 # The tree stage wrote the constraints with the port budgets resolved. Measuring the arrivals of
 # 9,000 registers again would take most of an hour.

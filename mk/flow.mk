@@ -20,7 +20,7 @@ mkdir -p $(FLOW_BUILD)/$(1)
 openroad -no_init -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 || { tail -n 40 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan place cts grt route finish views gds power-sources check-floorplan place-image layout-image FORCE
+.PHONY: synth floorplan pdn scan place cts grt route reroute finish views gds power-sources check-floorplan place-image layout-image FORCE
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so a
@@ -43,6 +43,7 @@ $(eval $(call content_stamp,place,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,grt,flow/grt.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS),FLOW_DROUTE_ITERATIONS=$(FLOW_DROUTE_ITERATIONS)))
+$(eval $(call content_stamp,reroute,flow/reroute.tcl $(FLOW_SETTINGS),FLOW_REROUTE_ROWS=$(FLOW_REROUTE_ROWS) FLOW_REROUTE_DEADLINE=$(FLOW_REROUTE_DEADLINE)))
 $(eval $(call content_stamp,finish,flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,views,flow/views.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,gds,flow/finish.py))
@@ -56,6 +57,7 @@ place: $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 cts: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
 grt: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb
 route: $(FLOW_BUILD)/route/$(FLOW_TOP).odb
+reroute: $(FLOW_BUILD)/reroute/$(FLOW_TOP).odb
 finish: $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 views: $(FLOW_VIEWS)
 gds: $(FLOW_BUILD)/final/$(FLOW_TOP).gds
@@ -86,7 +88,10 @@ $(FLOW_BUILD)/grt/$(FLOW_TOP).odb: $(FLOW_STAMPS)/grt.sha $(FLOW_BUILD)/cts/$(FL
 $(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/grt/$(FLOW_TOP).odb
 	$(call flow_stage,route)
 
-$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_STAMPS)/finish.sha $(FLOW_BUILD)/route/$(FLOW_TOP).odb
+$(FLOW_BUILD)/reroute/$(FLOW_TOP).odb: $(FLOW_STAMPS)/reroute.sha $(FLOW_BUILD)/route/$(FLOW_TOP).odb
+	$(call flow_stage,reroute)
+
+$(FLOW_BUILD)/final/$(FLOW_TOP).odb: $(FLOW_STAMPS)/finish.sha $(FLOW_BUILD)/reroute/$(FLOW_TOP).odb
 	$(call flow_stage,finish)
 
 $(FLOW_BUILD)/final/$(FLOW_TOP).gds: $(FLOW_STAMPS)/gds.sha $(FLOW_BUILD)/final/$(FLOW_TOP).odb

@@ -285,6 +285,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - \-
      - 22,000 after each pass (22,030 before)
      - \-
+   * - :doc:`reroute_sixth`
+     - 99e661d
+     - 42
+     - thirteen further routing passes on layout_sixth, one at a time (stage ``reroute``)
+     - 52,343
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,377 after row 16; 51,809 after row 17 (discarded)
+     - \-
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed once before design work, by reviewers given only the requirements and the plan. Each
-row is a failing case that they showed, the fix that the plan took, and the test or run that covers it. The
+row is a failing case that they showed, the fix that the plan took, and the test or run that covers it.
+DR-19 was found later by the project's own layouts and changed the floorplan; that change has had no
+review by people outside the work. The
 bench runs are those of tb/l1d_store_tb.sv, named by their plusargs.
 
 .. list-table::
@@ -182,3 +184,14 @@ interface and the RTL as they stood, and each now has a directed case in bench `
      - Two flops without a reset retime each synchronizer's output, so both edges of every domain reset are
        launched by the clock and timed. Reset now takes two more cycles to reach and leave the domain.
      - reset structure check (``make check-resets``), timing of the domain resets in every run
+   * - DR-19
+     - The entry RAM columns left the west region 48 um wide, too small for the ingest, the entry table
+       and the load pipes at the placer's density. A third of the byte masks and two fifths of the line
+       addresses were placed beside or east of the columns, and 474 wires crossed the lowest west lane on
+       M6, whose 373 free tracks are the only west-to-east layer there. Routing missed on three layouts.
+     - high
+     - The entry RAMs stand in one row along the north edge, over the data array, in back-to-back pairs
+       whose pins face channels, and the array stands on the south edge. The west part of the core holds
+       no macro.
+     - runs/floorplan_row.rst (placement, global-route probe, clock tree and global route); the
+       floorplan check's macro rule

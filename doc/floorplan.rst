@@ -2,10 +2,12 @@ Floorplan notes
 ===============
 
 The block is a rectangle 1.2 times as tall as it is wide. The eight data banks stand in two rows on the
-east side, the eight entry RAMs in two columns just west of them, and the store, load and control logic
-fills the west half. The figures below come from the flow's run at ``ENTRIES`` = 42. The scripts in ``flow/``
-compute the outline from the synthesized netlist and find every object by query, so the same derivation
-holds for the value of ``ENTRIES`` that is finally chosen.
+east side, on the south edge of the core, and the eight entry RAMs stand in one row along the north edge,
+over the banks. The store, load and control logic fills the west part of the core, which holds no macro.
+Up to layout_sixth the entry RAMs stood in two columns just west of the banks; the section on that
+floorplan below says why it was given up (DR-19). The figures below come from the flow's run at
+``ENTRIES`` = 42. The scripts in ``flow/`` compute the outline from the synthesized netlist and find every
+object by query.
 
 Outline
 -------
@@ -44,13 +46,16 @@ entry RAM 8.36 x 28.00 um.
 
 Data array. Row way[0] = 0 lies above row way[0] = 1, and each row holds chunks 0 to 3 from west to east.
 Chunk 0 is mirrored (MY) so that its pins face east, chunk 1 faces west, and the two share channel A. Chunks
-2 and 3 repeat this around channel B, and chunks 1 and 2 stand back to back. The array is centred on the
-core's height. The strip east of chunk 3 holds the fill, eviction, ownership and snoop port registers.
+2 and 3 repeat this around channel B, and chunks 1 and 2 stand back to back. The array stands on the south
+edge of the core, its bottom on the first macro grid line above the halo (4.32 um). The strip east of
+chunk 3 holds the fill, eviction, ownership and snoop port registers.
 
-Entry RAMs. Lanes 0 to 3 form the west column (R0, pins facing west toward the ingest and load logic),
-lanes 4 to 7 the east column (MY, pins facing east toward the drain). The two columns stand back to back
-and are centred on the array. A lane's place in its column follows its index, lane 0 and lane 4 on top.
-Stacked lanes keep a pitch of 28.032 um so that every pin lies on an M4 track.
+Entry RAMs. The eight lanes form one row along the north edge (bottom at 179.28 um), over the array, in
+four back-to-back pairs: lane 2k faces west (R0) and lane 2k+1 east (MY). The pairs spread over the
+array's width (x 76.5 to 163.6 um) with three channels of 6.61 to 7.04 um between them (6.75 um before the macro grid), so lanes 0 and 1 stand
+over chunk 0, the channel between lanes 1 and 2 over channel A, and the one between lanes 5 and 6 over
+channel B. Every lane's pins face a channel: lane 0 the west part of the core, lane 7 the east strip.
+2.96 um are left between the row's halo and the array's.
 
 .. list-table::
    :header-rows: 1
@@ -67,16 +72,29 @@ Stacked lanes keep a pitch of 28.032 um so that every pin lies on an M4 track.
    * - east strip
      - 12.22
      - at least 12
-   * - drain gap (entry RAMs to chunk 0)
-     - 10.22
-     - room for the lane read registers
-   * - west region (core edge to entry RAMs)
-     - 48.18
+   * - entry RAM channels
+     - 6.61, 6.61, 7.04
+     - room for two lanes' write masks and read registers
+   * - west part (core edge to chunk 0)
+     - 75.11
      - ingest, entry table, load pipes
 
 Macros lie on a grid of 0.432 um in x (site and M5 track) and 2.16 um in y (row and M4 track). Rows are
 cut 2 um around every macro, and a hard placement blockage covers the same halo, because the global placer
 sees blockages but not missing rows. The channels themselves take logic at the placer's density.
+
+Floorplan with entry RAM columns (up to layout_sixth)
+-----------------------------------------------------
+
+Lanes 0 to 3 formed a west column (R0, pins facing west toward the ingest and load logic) and lanes 4 to 7
+an east column (MY, pins facing east toward the drain), back to back, centred on the array, which was
+centred on the core's height, with a drain gap of 10.22 um to chunk 0 and a west region of 48.18 um. Over
+an entry RAM only M6 runs west to east. The west region did not hold the ingest, the entry table and the
+load pipes at the placer's density: on layout_sixth a third of the byte masks and two fifths of the line
+addresses stood beside or east of the columns, and 474 wires crossed the lowest west lane on M6 against
+373 free tracks (runs/floorplan_row.rst), where the router's shorts stayed. The row floorplan cut the
+global route's overflow after the clock tree from 47,157 to 2,872 gcells (runs/floorplan_row.rst). The
+track counts and trials below belong to the column floorplan.
 
 Track counts
 ------------
@@ -196,18 +214,18 @@ order and evenly spread over each group's span.
    * - east
      - ``own_``
      - 60
-     - 168.6 to 206.9
-     - 0.624
+     - 151.3 to 208.0
+     - 0.912
    * - east
      - ``fill_``, ``evict_``
      - 537
-     - 42.6 to 168.6
+     - 25.3 to 151.3
      - 0.192
    * - east
      - ``snp_``
      - 36
-     - 4.0 to 42.6
-     - 1.056
+     - 4.0 to 25.3
+     - 0.576
    * - north
      - ``fabric_clk``, ``fabric_rst_n``, ``ahb_``
      - 84

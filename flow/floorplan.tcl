@@ -46,7 +46,9 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set core_right [expr {$core_margin + $core_width}]
 set core_bottom $core_margin
-set array_bottom [snap_near [expr {$core_bottom + ($core_height - 2 * $bank_height) / 2}] $macro_grid_y]
+# The array stands on the south edge, on the first macro grid line above the halo, so that the entry RAMs
+# can form one row above it along the north edge.
+set array_bottom [expr {ceil(($core_bottom + $macro_halo) / $macro_grid_y - 1e-9) * $macro_grid_y}]
 
 # Chunk 1 and chunk 2 stand back to back, so each mirrored pair faces its own channel.
 set chunk_x(3) [snap_down [expr {$core_right - $east_strip - $bank_width}] $macro_grid_x]
@@ -65,23 +67,29 @@ foreach bank $banks {
 }
 
 # ENTRY RAMS
+# One row along the north edge, over the array, in four back-to-back pairs: lane 2k faces west (R0) and
+# lane 2k+1 east (MY), and the pairs spread over the array's width with equal channels between them, so
+# that every lane's pins face a channel and lanes 2c and 2c+1 stand over chunk c's side of the array. The
+# west part of the core then holds no macro, and its logic reaches the array without crossing one.
 set lanes [macros_of fakeregfile_64x64]
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
-
-# Stacked lanes keep their pins on the M4 tracks.
-set lane_pitch [expr {ceil([ord::dbu_to_microns [$lane_master getHeight]] / 0.048) * 0.048}]
-set east_column_x [snap_down [expr {$chunk_x(0) - $drain_gap - $lane_width}] $macro_grid_x]
-set west_column_x [expr {$east_column_x - $lane_width}]
-set column_top [snap_near [expr {$array_bottom + $bank_height + 2 * $lane_pitch}] $macro_grid_y]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set core_top [expr {$core_bottom + $core_height}]
+set row_y [snap_down [expr {$core_top - $macro_halo - $lane_height}] $macro_grid_y]
+set row_west $chunk_x(0)
+set row_east [expr {$chunk_x(3) + $bank_width}]
+set row_channel [expr {($row_east - $row_west - 8 * $lane_width) / 3}]
+puts "entry RAM row at y $row_y um, channels of [format %.2f $row_channel] um"
 
 foreach lane $lanes {
   regexp {(\d+)\D*$} [$lane getName] -> index
-  set y [expr {$column_top - ($index % 4 + 1) * $lane_pitch}]
-  if {$index < 4} {
-    place_macro -macro_name [$lane getName] -location [list $west_column_x $y] -orientation R0
+  set pair [expr {$index / 2}]
+  set x [snap_down [expr {$row_west + $pair * (2 * $lane_width + $row_channel)}] $macro_grid_x]
+  if {$index % 2 == 0} {
+    place_macro -macro_name [$lane getName] -location [list $x $row_y] -orientation R0
   } else {
-    place_macro -macro_name [$lane getName] -location [list $east_column_x $y] -orientation MY
+    place_macro -macro_name [$lane getName] -location [list [expr {$x + $lane_width}] $row_y] -orientation MY
   }
 }
 

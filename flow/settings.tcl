@@ -70,7 +70,6 @@ set aspect 1.2
 set core_margin 1.35
 set bank_channel 10.0
 set east_strip 12.0
-set drain_gap 10.0
 set macro_halo 2.0
 set macro_grid_x 0.432
 set macro_grid_y 2.160

@@ -51,6 +51,7 @@ verdict utilization [expr {abs($start - $utilization) <= 0.01}] "synthesized cel
 # MACROS
 set bank_x {}
 set bank_y {}
+set lane_y {}
 set ok 1
 set detail {}
 foreach inst [$block getInsts] {
@@ -70,7 +71,8 @@ foreach inst [$block getInsts] {
     dict set bank_x [expr {$index % 4}] [microns [$box xMin]]
     dict set bank_y $index [microns [$box yMin]]
   } else {
-    set wanted [expr {$index < 4 ? "R0" : "MY"}]
+    set wanted [expr {$index % 2 == 0 ? "R0" : "MY"}]
+    dict set lane_y $index [microns [$box yMin]]
   }
   if {$orient ne $wanted} {
     set ok 0
@@ -83,7 +85,14 @@ foreach index {0 1 2 3} {
     lappend detail "bank $index not above bank [expr {$index + 4}]"
   }
 }
-verdict macro_orientation $ok [expr {$ok ? "banks in mirrored pairs, entry RAM columns facing outward" : [join $detail ", "]}]
+set array_top [expr {[dict get $bank_y 0] + 84.0}]
+foreach index {0 1 2 3 4 5 6 7} {
+  if {[dict get $lane_y $index] < $array_top} {
+    set ok 0
+    lappend detail "entry RAM $index not above the array"
+  }
+}
+verdict macro_orientation $ok [expr {$ok ? "banks in mirrored pairs, entry RAMs in back-to-back pairs above the array" : [join $detail ", "]}]
 
 set channel_a [expr {[dict get $bank_x 1] - [dict get $bank_x 0] - 16.72}]
 set channel_b [expr {[dict get $bank_x 3] - [dict get $bank_x 2] - 16.72}]

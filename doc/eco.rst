@@ -100,11 +100,14 @@ For the layout, fillers are taken out within 8 um of the new cells, every cell o
 their own names, and the sites between a new cell and the edges of a filler that it covers get
 single-site ``ECO_FILLER_`` cells of the same implant. ``filler_placement`` is not used, since the
 legaliser takes fillers for free space and laid new ones over those returned. Global routing runs
-incrementally on the nets that gained or lost a pin. Detailed routing then starts from the guides of every
-net with all signal wires removed. With the base's wires kept, it stopped on DRT-1231 at the scan input of
-an untouched base flop, and its first pass took the time and memory of a whole-block route anyway. Its
-passes are bounded by ``ECO_DROUTE_ITERATIONS`` (one pass by default), as the base's are, since the base's
-own routing is not clean.
+incrementally on the nets that gained or lost a pin, whose wires are removed. Detailed routing keeps every
+other wire of the base: on a design with wires the router's first passes route only what has none, so one
+pass (``ECO_DROUTE_ITERATIONS``, 0 by default) routes the touched nets and leaves the base's routing as it
+was. The ECO's routing was first run that way on layout_fourth, where it stopped on DRT-1231 at the scan
+input of an untouched base flop, and then from the guides of every net with all signal wires removed,
+which took the time and memory of a whole-block route (runs/eco_trial.rst). Since the base now routes
+further than one pass (runs/reroute_sixth.rst), the script keeps the base's wires again; that version
+has not run yet.
 
 The sign-off configuration of the ECO freezes ports, pins, outline, the clock tree and the placement of the
 base. Its ``[frozen]`` exceptions are the two new flops, which join clock leaves, and the 73 base gates and
@@ -176,7 +179,8 @@ limits and modes as the base and a ``[frozen]`` table against the base's final d
 Open points
 -----------
 
-- The ECO's detailed routing is one pass, as the base's is, and is not clean.
+- The ECO's detailed routing keeps the base's wires and routes the touched nets in one pass; this
+  version of the script has not run yet, and the base's routing is not clean.
 - The ``[frozen]`` exceptions name the swept gates of the base database. A base built from other settings
   sweeps other names, and the list must follow it.
 - A run with ``ECO_STAGE=logic`` writes the final database, so ``make eco`` sees it as up to date. That

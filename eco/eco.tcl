@@ -1034,17 +1034,11 @@ puts $log "nets rerouted: $rerouted"
 global_route -end_incremental -allow_congestion
 write_db $eco_dir/${design_name}_global.odb
 
-# The detailed router stopped on DRT-1231 at the scan input of an untouched base flop, and its first pass
-# took the time and memory of a whole-block route in any case, so every signal wire goes and the router
-# starts from the guides.
-set stripped 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr stripped
-  }
-}
-puts $log "wires removed before detailed routing: $stripped"
+# The base's wires stay. On a design with wires the router's first three passes route only the nets
+# that have none, here the nets that the patch touched, and keep every other wire as the base routed
+# it, so the ECO's routing costs one such pass (runs/route_resume.rst) and not a route of the block.
+# The first trial of this on layout_fourth stopped on DRT-1231 at the scan input of an untouched base
+# flop (runs/eco_trial.rst); if it comes back, the error names the pin.
 set droute_iterations 0
 if {[info exists ::env(ECO_DROUTE_ITERATIONS)]} {
   set droute_iterations $::env(ECO_DROUTE_ITERATIONS)

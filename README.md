@@ -12,7 +12,9 @@ lane RAMs.
 
 The picture is the routed layout of run layout_sixth (metals M3 to M7, macro outlines in black), drawn
 from its GDS by `make layout-image`. It is not clean: six passes of detailed routing left 22,030
-violations.
+violations. It shows the floorplan of that run, with the entry RAMs in two columns west of the banks.
+Since commit fe79640 the flow puts the entry RAMs in one row along the north edge over the banks
+(DR-19, runs/floorplan_row.rst); that floorplan has been taken through global routing only.
 
 ## RTL freeze
 
@@ -30,12 +32,14 @@ failing test, and coverage runs in CI.
 
 ## Targets
 
-Figures come from commit a541176 (flow of 6cd804b) and the runs named. The last full sign-off run is part
-of runs/layout_sixth.rst, whose routing ran six passes on the global route of layout_fourth and
-layout_fifth. Its verdict is SIGNOFF OPEN (21 checks pass, 7 open, every open item in signoff/pending). The block is **not signed off**. The final netlist is equivalent
-to the RTL and passes every gate-level run, and routing, timing, clock slew, port skew and IR drop are
-open. Routing has missed on three layouts (layout_second, layout_third, layout_fourth, which layout_fifth
-and layout_sixth route further), and its best figure and cause stand in signoff/pending.
+Figures come from commit a541176 (flow of 6cd804b, entry RAMs in columns) and the runs named. The last
+full sign-off run is part of runs/layout_sixth.rst, whose routing ran six passes on the global route of
+layout_fourth and layout_fifth. Its verdict is SIGNOFF OPEN (21 checks pass, 7 open, every open item in
+signoff/pending). The block is **not signed off**. The final netlist is equivalent to the RTL and passes
+every gate-level run, and routing, timing, clock slew, port skew and IR drop are open. Routing has missed
+on three layouts (layout_second, layout_third, layout_fourth, which layout_fifth and layout_sixth route
+further), and its best figure and cause stand in signoff/pending. The row floorplan of the present flow
+(runs/floorplan_row.rst) has no routed or signed-off layout yet.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -94,20 +98,17 @@ Closed:
 
 Open:
 
-- routing, missed on three layouts. One routing pass left 244,408 violations on layout_second, 206,767
-  on layout_third and 93,689 on layout_fourth; on the same global route, four passes left 30,147
-  (layout_fifth) and six 22,030 (layout_sixth), the last pass taking only a tenth away, and the 2,900 M6
-  shorts over the entry RAM columns did not fall after the fourth. The entry table's byte masks, which
-  both load pipes and the drain read, carry a sixth of the wire (runs/layout_fourth.rst); cell density
-  is at most 73% of the free area in any 20 um bin (runs/layout_sixth.rst), so the overflow comes from the
-  wires across the west half, and the entry RAM columns, over which only M6 runs west to east, limit how
-  far that logic can spread. More passes alone will not close it: the next layout needs a floorplan or
-  placement change. Twelve placement trials (runs/placement_density.rst) found none. Holding the load
-  pipes' last registers at their pins or raising the entry RAM columns doubled the overflow, and a density
-  of 0.70, which cut global-route overflow by a sixth, left 6% and 11% more router violations than 0.60
-  after the first two passes (runs/layout_seventh.rst), so the flow keeps 0.60. Two further passes on
-  layout_sixth's routed database kept its wires but left 22,000 violations after each
-  (runs/route_resume.rst);
+- routing, missed on three layouts of the column floorplan. One routing pass left 244,408 violations on
+  layout_second, 206,767 on layout_third and 93,689 on layout_fourth; on the same global route six passes
+  left 22,030 (layout_sixth), and thirteen further passes of the new `reroute` stage, one at a time on
+  layout_sixth's routed database, took them to 11,377 before a pass that rips up all nets raised them to
+  51,809 (runs/reroute_sixth.rst). The M6 shorts over the entry RAM columns (2,759 at best) do not fall:
+  the west region between the core edge and the columns (48 um) did not hold the ingest, the entry table
+  and the load pipes, a third of the byte masks went east of the columns, and 474 wires crossed the lowest
+  west lane on M6 against 373 tracks (runs/floorplan_row.rst). Twelve placement trials
+  (runs/placement_density.rst) and a density of 0.70 (runs/layout_seventh.rst) did not help. The flow
+  therefore puts the entry RAMs in one row over the array (DR-19): its global route after the clock tree
+  overflows 2,872 gcells against 47,157, with a tenth less wire. It has not been detail-routed yet;
 - timing: setup -388.5 ps at SS, hold -334.6 ps on load-pipe scan inputs, no repair after global routing,
   and test-mode removal from `fabric_rst_n`, which the flow does not time;
 - the clock tree against sign-off's clock-pin slew (335.3 ps against 60 at TT) and port-register skew
@@ -117,10 +118,10 @@ Open:
   buffers by 2,001 and the global route's hold miss from -359.5 to -107.8 ps, but setup TNS at global
   route grew from -537.1 to -882.6 ns. Cloning only the gates outside the entry table gave -127.2 ps of
   hold and -810.0 ns of setup TNS at global route, so the flow uses neither;
-- static IR drop of 4.9% at the east entry RAM column;
+- static IR drop of 4.9% at an entry RAM of the column floorplan, not yet analysed on the row;
 - the snoop-hold ECO's sign-off: it was routed on layout_fourth with one pass (95,466 router
-  violations), and no full sign-off run of the ECO has been made. Its detailed route starts from the
-  guides of every net, so routing it as far as the base costs as much as the base's own six passes;
+  violations), and no full sign-off run of the ECO has been made. Its script now keeps the base's wires
+  and routes only the nets that the patch touched (doc/eco.rst); that version has not run;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
 - the ECO in `make signoff`: the target now builds and signs off the ECO too, and no clean-checkout run
@@ -136,7 +137,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 | command | what it does |
 | --- | --- |
 | `make check` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow to placement, the floorplan check and the early sign-off |
-| `make place`, `make cts`, `make grt`, `make route` | the flow under `build/flow`, each stage from the last one's database |
+| `make place`, `make cts`, `make grt`, `make route`, `make reroute` | the flow under `build/flow`, each stage from the last one's database; `reroute` runs further rows of the router's schedule on the routed database (`FLOW_REROUTE_ROWS`, none by default) |
 | `make gds views` | the final database, netlists, SPEF, abstract LEF, GDS, a Liberty view for each corner and an SDC for each mode |
 | `make signoff` | the whole flow to GDS and the views, a full `signoff run --record`, the project's own checks on the final netlist and layout, then the same for the ECO |
 | `make layout-image` | the picture of the routed layout from the final GDS |
@@ -147,11 +148,11 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 | `make check-layout`, `make check-resets`, `make check-floorplan` | the project's own layout, reset and floorplan checks |
 | `make power-sources` | the IR feed points of the assumed bump plan, from the power grid |
 | `make eco-source`, `make eco-synth`, `make eco-bench` | the snoop-hold revision: patched copy of the sources under `build/eco`, its synthesis, and its bench through `signoff/l1d_store_eco.toml` |
-| `make eco`, `make eco-gds`, `make eco-equiv` | the ECO's patch on the base's final database, routed from the guides of every net, its GDS, and its equivalence with the ECO synthesis |
+| `make eco`, `make eco-gds`, `make eco-equiv` | the ECO's patch on the base's final database, routed incrementally on the touched nets, its GDS, and its equivalence with the ECO synthesis |
 | `make eco-signoff`, `make eco-sim-scan` | the ECO's full `signoff run --record` and its scan shift, both part of `make signoff` |
 
 `NUM_THREADS` (default 8) sets the flow's threads, and runs repeat exactly only at a fixed count. A stage
-runs again when the content of its inputs changes, and the routing stage also when `FLOW_DROUTE_ITERATIONS` changes. `FLOW_ROUTE_REPAIR=0` leaves out the repair after
+runs again when the content of its inputs changes, the routing stage also when `FLOW_DROUTE_ITERATIONS` changes, and the `reroute` stage when `FLOW_REROUTE_ROWS` or `FLOW_REROUTE_DEADLINE` changes. `FLOW_ROUTE_REPAIR=0` leaves out the repair after
 global routing, and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of 385c447, `.ci/run` (`make check`) passed in 22.9 minutes on this machine with an empty `HOME` (4
 passed, 0 failed), over the 20 minutes aimed at, and placement reproduced 52,343 cells and WNS -4.64 ps, as in layout_sixth.
 

@@ -166,9 +166,49 @@ thread (ten rip-up passes, the strict reserves, then repair), beside the detaile
 The clock tree took 85 minutes at one thread (18 at fourteen for layout_sixth). The global route's
 overflow is a sixteenth of layout_sixth's, and its wire a tenth shorter.
 
+First routing pass
+------------------
+
+The global route ran again at fourteen threads without the repair (``FLOW_ROUTE_REPAIR=0``, as for
+layout_sixth) in a copy of the trial's build folder, and gave the same overflow (2,872) and wire
+(1,655,921 um) as the one-thread run, then the routing stage ran its first pass only
+(``FLOW_DROUTE_ITERATIONS=0``, fourteen threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout_sixth (columns)
+     - row over the array
+   * - violations after the first pass
+     - 93,689
+     - 49,950
+   * - minutes, peak memory
+     - 34.6, 32.3 GB
+     - 24.2, 30.6 GB
+   * - M6 shorts after the first pass
+     - \-
+     - 1,048
+
+::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      1      0      0      0      1      0      1      0      0      0      0
+    Cut Spacing          0      0      0      2      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0      0    599      0    864      0    344      0    378      0
+    EOL                  0      0   2389      0    657      0    726      0    174      0     69      0      7
+    Metal Spacing      487      0    882      0   2502      0   1103      0    259      0    215      0     63
+    Recheck             10      0   3767      0   3069      0   1622      0    816      0    272      0     29
+    Short                0      1   2441    116   1169     41   1372    109   1157    100   1048     33    281
+    eolKeepOut           0      0  13974      0   2034      0   3074      0   1243      0    426      0     23
+
+Most of the first pass's violations are end-of-line keep-outs on M2 (13,974), next to the cells' pins,
+the class that the later passes of layout_sixth cleared fastest; the M6 shorts stand at 1,048 after one
+pass, against 2,900 after six on layout_sixth.
+
 Not run
 -------
 
-The repair after global routing was still running when this record was written, and the trial's detailed
-route is not part of it. The timing of the drain's reads (entry RAM row to the bank channels below it)
+The repair after global routing ran at one thread and had not finished its first setup iteration after an
+hour, so it was stopped; the routing passes after the first were not run. The timing of the drain's reads (entry RAM row to the bank channels below it)
 and of the load pipes' reads (the row to the west half) was seen only through the worst paths above.

@@ -299,13 +299,13 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
    * - :doc:`floorplan_row`
      - 99e661d
      - 42
-     - entry RAMs in one row over the array: placement, clock tree, global route (trial)
+     - entry RAMs in one row over the array: placement, clock tree, global route, first routing pass (trial)
      - 52,343
      - -6.71 (placement); -38.3 after the tree; -303.0 at global route
      - -138.7
      - -174.9 ps at global route, 5,521 buffers
      - 2,872 (strict reserves)
-     - \-
+     - 49,950 after pass 0
      - 22,511 (placement)
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of

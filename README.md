@@ -14,7 +14,7 @@ The picture is the routed layout of run layout_sixth (metals M3 to M7, macro out
 from its GDS by `make layout-image`. It is not clean: six passes of detailed routing left 22,030
 violations. It shows the floorplan of that run, with the entry RAMs in two columns west of the banks.
 Since commit fe79640 the flow puts the entry RAMs in one row along the north edge over the banks
-(DR-19, runs/floorplan_row.rst); that floorplan has been taken through global routing only.
+(DR-19, runs/floorplan_row.rst); that floorplan has been taken through one routing pass only.
 
 ## RTL freeze
 
@@ -39,7 +39,7 @@ signoff/pending). The block is **not signed off**. The final netlist is equivale
 every gate-level run, and routing, timing, clock slew, port skew and IR drop are open. Routing has missed
 on three layouts (layout_second, layout_third, layout_fourth, which layout_fifth and layout_sixth route
 further), and its best figure and cause stand in signoff/pending. The row floorplan of the present flow
-(runs/floorplan_row.rst) has no routed or signed-off layout yet.
+(runs/floorplan_row.rst) has no fully routed or signed-off layout yet.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -108,7 +108,8 @@ Open:
   west lane on M6 against 373 tracks (runs/floorplan_row.rst). Twelve placement trials
   (runs/placement_density.rst) and a density of 0.70 (runs/layout_seventh.rst) did not help. The flow
   therefore puts the entry RAMs in one row over the array (DR-19): its global route after the clock tree
-  overflows 2,872 gcells against 47,157, with a tenth less wire. It has not been detail-routed yet;
+  overflows 2,872 gcells against 47,157, with a tenth less wire, and its first routing pass left 49,950
+  violations against 93,689 (a trial; the passes after the first have not run);
 - timing: setup -388.5 ps at SS, hold -334.6 ps on load-pipe scan inputs, no repair after global routing,
   and test-mode removal from `fabric_rst_n`, which the flow does not time;
 - the clock tree against sign-off's clock-pin slew (335.3 ps against 60 at TT) and port-register skew
@@ -153,8 +154,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 
 `NUM_THREADS` (default 8) sets the flow's threads, and runs repeat exactly only at a fixed count. A stage
 runs again when the content of its inputs changes, the routing stage also when `FLOW_DROUTE_ITERATIONS` changes, and the `reroute` stage when `FLOW_REROUTE_ROWS` or `FLOW_REROUTE_DEADLINE` changes. `FLOW_ROUTE_REPAIR=0` leaves out the repair after
-global routing, and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of 385c447, `.ci/run` (`make check`) passed in 22.9 minutes on this machine with an empty `HOME` (4
-passed, 0 failed), over the 20 minutes aimed at, and placement reproduced 52,343 cells and WNS -4.64 ps, as in layout_sixth.
+global routing, and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of f362db2, `.ci/run` (`make check`) passed in 22.9 minutes (1,373 s) on this machine
+with an empty `HOME` (4 passed, 0 failed), over the 20 minutes aimed at, and its placement of the row
+floorplan reproduced the trial's (52,343 cells, WNS -6.71 ps, TNS -18.05 ps, 22,511 um2).
 
 ## Layout of the repository
 

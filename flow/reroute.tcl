@@ -4,7 +4,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FURTHER ROUTING PASSES
 # The routing stage ends after a bounded number of the router's passes, since one pass takes up to 40
-# minutes and a session ends after eight hours. A new detailed_route call on that database starts the
+# minutes and a run has to end within a working day. A new detailed_route call on that database starts the
 # router's schedule again, and its first three rows only route what has no wires, so the passes made
 # no progress (runs/route_resume.rst). This stage calls the router one pass at a time on the rows of
 # its schedule that come after those, so that the passes rip up and repair the markers that are left.

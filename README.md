@@ -126,8 +126,8 @@ Open:
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
 - the ECO in `make signoff`: the target now builds and signs off the ECO too, and no clean-checkout run
-  of that has been made. The ECO's base should move to the best routed database (layout_sixth), which was
-  not kept on a machine that later sessions are sure to get back.
+  of that has been made. The ECO's base is the base flow's final database, which the row floorplan has
+  not yet reached.
 
 ## Building and testing
 

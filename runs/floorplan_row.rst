@@ -210,5 +210,8 @@ Not run
 -------
 
 The repair after global routing ran at one thread and had not finished its first setup iteration after an
-hour, so it was stopped; the routing passes after the first were not run. The timing of the drain's reads (entry RAM row to the bank channels below it)
+hour, so it was stopped. The routing passes after the first were not run: a run of the ``reroute`` stage on
+the trial's routed database (rows 6 to 8 after its first row) was stopped after 18 minutes at 20% of that
+first row, which keeps the wires and routes what has none, and which took 15 minutes in all on
+layout_sixth; it would not have ended in the time left. The timing of the drain's reads (entry RAM row to the bank channels below it)
 and of the load pipes' reads (the row to the west half) was seen only through the worst paths above.

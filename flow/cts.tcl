@@ -172,19 +172,45 @@ puts "[llength $leaves] leaf buffers of core_clk for [llength $macro_clock_pins]
 
 set macro_clock_buffer_offset [ord::microns_to_dbu 4.0]
 set macro_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Placement parasitics price a long clock branch well short of its routed length. A macro buffer's
+# first tap is the input net of the nearest leaf whose driver stands within macro_tap_reach of the
+# macro pin, measured along the axes; the nearest leaf of all stands in where no such leaf exists. In
+# layout_eighth, where the nearest leaf alone decided, the lanes east of lane 0 all hung on one level-3
+# net, and global routing put lanes 5 to 7 97 ps later than placement had.
+set macro_tap_reach [ord::microns_to_dbu 50.0]
+proc leaf_feed_distance {leaf x y} {
+  set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 1e12
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+}
 set macro_leaf [dict create]
+set near_feeds 0
 set index 0
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e12
+  set nearest ""
+  set nearest_distance 1e12
   foreach leaf $leaves {
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+    if {$distance < $best_distance && [leaf_feed_distance $leaf $x $y] <= $macro_tap_reach} {
       set best $leaf
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    set best $nearest
+  } else {
+    incr near_feeds
   }
   set feed [[$best findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
@@ -203,6 +229,7 @@ foreach iterm $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   incr index
 }
+puts "macro clock buffers fed from a leaf input within reach: $near_feeds of [llength $macro_clock_pins]"
 detailed_placement
 
 # SCAN ORDER BY CLOCK LEAF
@@ -350,7 +377,6 @@ set macro_lead 25.0
 # east banks' clock pins 141 ps later than placement had, 165 ps behind their registers, and hold at
 # the bank inputs missed by 175 ps. A tap is taken only if its driver stands within macro_tap_reach of
 # the buffer, measured along the axes.
-set macro_tap_reach [ord::microns_to_dbu 50.0]
 set retapped 0
 dict for {buffer leaf} $macro_leaf {
   set macro_pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]

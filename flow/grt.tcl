@@ -35,34 +35,36 @@ report_tns
 # Routed around congestion, some long nets come out far longer than placement priced them: on the row
 # trial a BUFx3 drove 60 fF of routed wire with a 718 ps slew, and the worst setup path lost 238 ps on
 # that one net. Slew and capacitance repair on the routed wires took that trial's database from -303 to
-# -149 ps in under two minutes. In layout_eighth's first global routing stage, the same repair inside an
-# incremental global route did not finish its first iteration in two hours at fourteen threads, and the
-# setup repair of the probe on the trial's database stopped with an edge usage of 65535 (GRT-0229).
-if {![info exists ::env(FLOW_ROUTE_REPAIR)] || $::env(FLOW_ROUTE_REPAIR)} {
-  puts "design rule repair from [clock format [clock seconds] -format %T]"
+# -149 ps in under two minutes.
+# The repair itself runs outside an incremental global route, as the OpenROAD flow scripts arrange it,
+# and only the legalization after it inside one, so that the router reroutes the moved and new nets
+# once. In layout_eighth, design-rule repair run inside an incremental global route did not finish its
+# first iteration in two hours at fourteen threads, and the setup repair of a probe run that way on the
+# trial's database stopped with an edge usage of 65535 (GRT-0229).
+proc legalize_rerouted {report} {
   global_route -start_incremental
-  repair_design
   detailed_placement
   check_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file [stage_file grt congestion_drv.rpt]
+  global_route -end_incremental -allow_congestion -congestion_report_file [stage_file grt $report]
   estimate_parasitics -global_routing
+}
+if {![info exists ::env(FLOW_ROUTE_REPAIR)] || $::env(FLOW_ROUTE_REPAIR)} {
+  puts "design rule repair from [clock format [clock seconds] -format %T]"
+  repair_design
+  legalize_rerouted congestion_drv.rpt
   puts "design rule repair done at [clock format [clock seconds] -format %T]"
   report_check_types -max_slew -max_capacitance
   report_tns
 
-  # Inside an incremental global route, each change is priced on its rerouted nets. Outside one, the
-  # row trial's repair at one thread had not finished its first setup iteration in an hour; inside one,
-  # it took a few seconds an iteration at two threads.
+  # Bounded, since the row trial's setup repair outside an incremental global route at one thread had
+  # not finished its first iteration in an hour. Unbounded, hold repair after the first global route had
+  # not ended after 85 minutes; the tree stage has already repaired hold with placement parasitics, so
+  # this pass only mends what routing moved.
   puts "repair from [clock format [clock seconds] -format %T]"
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -max_iterations 500
-  # Unbounded, hold repair after the first global route had not ended after 85 minutes. The tree stage
-  # has already repaired hold with placement parasitics, so this pass only mends what routing moved.
+  repair_timing -setup -repair_tns 20 -max_iterations 100
+  puts "setup repair done at [clock format [clock seconds] -format %T]"
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3
-  detailed_placement
-  check_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file [stage_file grt congestion_repaired.rpt]
-  estimate_parasitics -global_routing
+  legalize_rerouted congestion_repaired.rpt
   puts "repair done at [clock format [clock seconds] -format %T]"
 }
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > [stage_file grt setup.rpt]

@@ -1,5 +1,6 @@
 # Probe: the global routing stage's repair on a global-routing database: design rules, then setup, then
-# hold, each inside an incremental global route, with the time each took and the slack after it.
+# hold, each followed by legalization inside an incremental global route as in flow/grt.tcl, with the
+# time each took and the slack after it.
 # PROBE_DB is a global-routing database; PROBE_SDC the constraints that its tree stage wrote;
 # PROBE_STEPS lists the steps to run, of drv, setup and hold.
 source flow/common.tcl
@@ -22,13 +23,13 @@ proc summary {label} {
 }
 summary "before repair"
 foreach step $::env(PROBE_STEPS) {
-  global_route -start_incremental
   switch $step {
     drv { repair_design }
-    setup { repair_timing -setup -repair_tns 100 -max_iterations 500 }
+    setup { repair_timing -setup -repair_tns 20 -max_iterations 100 }
     hold { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 }
     default { error "unknown step $step" }
   }
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing

@@ -57,13 +57,15 @@ if {![info exists ::env(FLOW_ROUTE_REPAIR)] || $::env(FLOW_ROUTE_REPAIR)} {
   report_tns
 
   # Bounded, since the row trial's setup repair outside an incremental global route at one thread had
-  # not finished its first iteration in an hour. Unbounded, hold repair after the first global route had
-  # not ended after 85 minutes; the tree stage has already repaired hold with placement parasitics, so
-  # this pass only mends what routing moved.
+  # not finished its first iteration in an hour.
+  # Hold is not repaired here. With the global route's parasitics, each hold buffer reroutes its nets
+  # and updates timing before the next endpoint (a stack sample showed FastRoute under
+  # updateParasitics inside repairEndHold), and on layout_ninth the repair had not finished its first
+  # report interval of 931 endpoints after 21 minutes. The tree stage has repaired hold with placement
+  # parasitics; what routing moved stays for the routed database.
   puts "repair from [clock format [clock seconds] -format %T]"
   repair_timing -setup -repair_tns 20 -max_iterations 100
   puts "setup repair done at [clock format [clock seconds] -format %T]"
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3
   legalize_rerouted congestion_repaired.rpt
   puts "repair done at [clock format [clock seconds] -format %T]"
 }

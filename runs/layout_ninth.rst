@@ -1,0 +1,101 @@
+Ninth layout: the row floorplan with repair after global routing
+================================================================
+
+The build folder of :doc:`layout_eighth` was lost with its machine, so this run built the row floorplan
+(DR-19) again from an empty build folder, with the flow of commit b9e71e4::
+
+    make route NUM_THREADS=14 FLOW_ROUTE_REPAIR=1 FLOW_DROUTE_ITERATIONS=2
+
+The first global routing stage of this run was stopped in its hold repair (see below); the flow of
+b9e71e4 leaves that repair out, and the stage ran again from the same clock tree.
+
+Synthesis gave the netlist of the RTL freeze again (52,343 cells, 8,718 flops). Placement ended at setup
+-6.7 ps, TNS -18.1 ps at SS with placement parasitics (layout_eighth's placement, from the same files).
+Synthesis to placement took 12 minutes at fourteen threads.
+
+Changes to the flow
+-------------------
+
+- ``flow/cts.tcl``: a macro buffer's first tap is the input net of the nearest leaf whose driver stands
+  within 50 um of the macro pin (``macro_tap_reach``), and the nearest leaf of all where none does.
+- ``flow/grt.tcl``: design-rule and setup repair after global routing run outside an incremental global
+  route, as the OpenROAD flow scripts arrange them, and only the legalization after each runs inside one.
+  Hold is not repaired there any more.
+
+Clock tree
+----------
+
+The tree stage took 20 minutes. Eleven of the 24 macro buffers found a leaf whose driver stands within
+reach; the lane buffers east of lane 0 found none and took the nearest leaf as before, so they still hang
+on ``clkbuf_3_5_0``. Six buffers moved up the tree, as in layout_eighth. ``scripts/probes/macro_clock_arrivals.tcl``
+on this run's global route (rising ``core_clk`` at SS, ps):
+
+.. code-block:: text
+
+    pin                       placement   global route
+    u_bank0 clk                  500.5        508.9
+    u_bank2 clk                  637.8        643.1
+    u_bank7 clk                  638.8        626.9
+    lane 1 wclk                  622.4        647.9
+    lane 3 wclk                  631.8        674.6
+    lane 5 wclk                  637.6        710.7
+    lane 7 rclk                  640.6        714.7
+
+The banks agree between the two estimates within 18 ps; lanes 5 to 7 arrive 73 ps later at global route
+(97 ps in layout_eighth), 81 ps of it on the level-3 net from ``clkbuf_3_5_0`` to their buffers. The
+bound on the first tap cannot help there, since no leaf near those lanes has a driver within reach; a
+repeater of their own near the lanes is the remaining remedy, and it has not been tried.
+
+Hold repair at the tree found 2,820 endpoints and inserted 6,768 buffers (layout_eighth 2,881 and
+7,067). After the tree's repair, setup at SS was -23.5 ps at ``u_entry_ram`` lane 0 ``waddr_in[3]``,
+TNS -1.10 ns, and hold was met (+6.4 ps). ``scripts/probes/clock_slew.tcl`` (TT, placement parasitics)
+found 107 of 8,833 clock pins over 60 ps, worst 169.6 ps at ``ld0_data[3]``, the same as layout_eighth.
+
+Global route and its repair
+---------------------------
+
+Global routing took 20 minutes (the whole stage 34) and overflows 4,549 gcells (M6 2,711, M4 1,151, M2 433; layout_eighth
+4,931), with 1.667 m of wire. Before repair, setup at SS was -252.2 ps at ``entry_mask[1133]``, TNS
+-50.2 ns, and hold -143.6 ps at ``u_load1.stage4_bytes[6]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes
+     - result
+   * - design-rule repair
+     - 4
+     - 70 slew violations, 122 buffers; TNS -50.2 to -34.5 ns
+   * - setup repair (``-repair_tns 20 -max_iterations 100``)
+     - 7
+     - 434 cells resized, 44 buffers, 22 cells cloned; WNS -147.9 to -107.3 ps
+   * - after legalization and incremental global route
+     - 1
+     - setup -148.1 ps at ``entry_mask[1100]``, TNS -27.6 ns; hold -143.6 ps
+
+The repair that hung in layout_eighth's flow ran this time in minutes, outside an incremental global route.
+One clock pin stays over the slew limit, ``clkbuf_leaf_5_u_load1.stage4_clk/A`` at 507 ps against 320,
+which design-rule repair does not touch on a clock net.
+
+Hold repair did not finish. A stack sample of the stopped stage (``gdb``) showed each hold buffer's
+change going through ``EstimateParasitics::updateParasitics`` into a FastRoute run of the whole grid
+(``GlobalRouter::updateDirtyRoutes``) and then a full timing update, inside ``RepairHold::repairEndHold``;
+after 21 minutes the repair had not reached its first report line for 931 endpoints. The stage was
+stopped, and the flow of b9e71e4 leaves hold repair out after global routing.
+
+The overflow by 20 um bin (``scripts/probes/congestion_bins.py``) is nearly all horizontal (5,607 of 5,824
+in the report) and lies in two places: the north-west corner (x 0 to 40 um, y 180 to 220 um: 1,929) and
+the column at x 140 to 160 um (about 2,300 over the full height). The second is the narrow channel between
+the middle and east bank columns (picture of the placement, ``make place-image``): the L2 ports stand on
+the east edge and their logic west of the banks, and over the banks only M6 runs west to east, which is
+the M6 overflow of 2,711.
+
+Test-mode removal
+-----------------
+
+``scripts/probes/test_reset_removal.tcl`` reads the tree's database with the capture constraints. It
+found 26 of 337 endpoints of ``fabric_rst_n`` failing removal, worst -177.8 ps at SS (-107.4 ps at FF) at
+``u_link_reset.stage1_q``, and none of ``core_rst_n`` (722 endpoints, worst +44.1 ps). Hold repair in
+capture mode found 249 endpoints, inserted 206 buffers in 34 seconds at one thread, and took the
+``fabric_rst_n`` removal to +90.3 ps at SS and +16.9 ps at FF. The flow does not run that repair yet.

@@ -99,3 +99,105 @@ found 26 of 337 endpoints of ``fabric_rst_n`` failing removal, worst -177.8 ps a
 ``u_link_reset.stage1_q``, and none of ``core_rst_n`` (722 endpoints, worst +44.1 ps). Hold repair in
 capture mode found 249 endpoints, inserted 206 buffers in 34 seconds at one thread, and took the
 ``fabric_rst_n`` removal to +90.3 ps at SS and +16.9 ps at FF. The flow does not run that repair yet.
+
+Detailed routing
+----------------
+
+Antenna repair found nothing to repair before routing. Three passes (``FLOW_DROUTE_ITERATIONS=2``) took
+80 minutes at fourteen threads, with a peak of 35.7 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - shorts (of them M6)
+     - minutes
+     - layout_eighth
+   * - 0
+     - 55,054
+     - 9,207 (1,227)
+     - 22.0
+     - 52,133, 8,310 (1,133)
+   * - 1
+     - 19,305
+     - 3,092 (128)
+     - 33.2
+     - 15,834, 2,317 (84)
+   * - 2
+     - 17,919
+     - 3,029 (106)
+     - 24.8
+     - 14,973, 2,137 (72)
+
+Routed wire is 1.461 m. After pass 2 the markers stand mostly on M2 (eolKeepOut 3,816, shorts 1,030,
+EOL 832), M3 (metal spacing 1,656, eolKeepOut 1,213, shorts 743) and M4 (eolKeepOut 2,744, shorts 878).
+This layout routes about a fifth worse than layout_eighth at each pass, with less global-route overflow
+(4,549 against 4,931); the two differ in the tree (299 fewer hold buffers) and in the repair after
+global routing (166 more buffers, 434 cells resized, and the incremental global route of the moved
+nets). Which of these costs the router more has not been separated. The router's later rows
+(``make reroute``) did not run, so that the sign-off run fitted in the session.
+
+GDS, views and sign-off
+-----------------------
+
+``make -j 4 gds views`` (same variables, the reroute stage passing the routing database on) took
+10 minutes, and ``make layout-image`` drew the README's picture from the GDS. ``scripts/run_checks.sh
+signoff-run`` with the same variables ran ``signoff run signoff/l1d_store.toml --record -j 8`` in 65
+minutes. Its verdict is SIGNOFF OPEN: 21 checks pass, 7 are open (routing, ir, drc, lvs, slack, clocks,
+electrical), each in signoff/pending with this run's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout_sixth (columns)
+     - this run
+   * - setup at SS (func)
+     - -391.7 ps, 5,837 endpoints
+     - -187.3 ps, 3,824 endpoints, 143.7 ns in all
+   * - hold at SS / FF (func)
+     - -334.6 / -313.5 ps
+     - -158.5 / -188.0 ps, 80 / 284 endpoints
+   * - removal, capture and shift, SS
+     - -316.7 ps from ``fabric_rst_n``
+     - -125.2 ps from ``fabric_rst_n`` at ``u_link_reset``, 2 of 6 endpoints
+   * - slew at SS
+     - 1,493 pins, worst 753 ps
+     - 515 pins, worst 624.3 ps
+   * - clock-pin slew at TT
+     - 335.3 ps, 1,674 pins
+     - 220.1 ps, 95 pins
+   * - port registers from the mean, SS
+     - 146.8 ps, 687 of 1,513
+     - 72.2 ps, 4 of 1,504
+   * - static IR drop VDD / VSS
+     - 4.64% / 4.90%
+     - 5.46% (lane 5) / 4.49% (lane 4)
+   * - routing check
+     - 22,197 markers, 6,383 shorts
+     - 17,655 markers, 2,744 shorts, 0 opens
+   * - LVS shorts
+     - 315
+     - 732
+   * - power
+     - 160.4 mW
+     - 159.9 mW
+   * - wire
+     - 1.620 m
+     - 1.461 m
+
+Lock, size, structure, placement, design, coverage, bench, grid, equivalence, crossings, the RTL
+comparison, power, every gate-level run, parasitics, corners, macros, mutants, constraints and SDC pass.
+The hold misses stand behind load pipe 1's stage-4 clock tree, whose level-2 buffer drives leaves 5 to 10
+with 279 ps of delay on one stage in the flow's final extraction (leaf input slew 540 to 568 ps), and
+hold repair no longer follows global routing. The two removal misses are those the ``testhold`` stage of
+the next flow repairs (above). The DRC and routing markers crowd into the north-west corner (x 10 to
+30 um, y 180 to 205 um), where global routing overflowed most. The IR drop rose at the entry RAM row,
+which now stands along the north edge, on the grid drawn for the columns.
+
+The project's own checks ran after it, on the final netlist and database (``scripts/run_checks.sh sim-reset
+sim-scan-final check-layout check-resets layout-image``): the reset simulation (0 unknown values), the
+scan shift through all 16 chains and the reset structure check pass. The layout check passes 15 items and
+misses 3, all on the tree with placement parasitics: ``core_clk`` skew 192.0 ps at SS and 157.5 ps at FF
+against 107.1, and insertion delay 679.6 ps at SS against 450. SLVT cells are 2.47% of cells.

@@ -318,6 +318,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 4,931
      - 14,973 after pass 2
      - 23,420 (tree)
+   * - :doc:`layout_ninth`
+     - 99e661d
+     - 42
+     - row floorplan from an empty build folder, repair after global routing, three routing passes, sign-off
+     - 52,343
+     - -23.5 after the tree; -148.1 at global route (repaired); -187.3 at sign-off
+     - -143.7 (sign-off)
+     - -158.5 ps at SS, -188.0 ps at FF (sign-off), 6,768 buffers at the tree
+     - 4,549
+     - 17,919 after pass 2
+     - 23,397 (tree)
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

@@ -10,11 +10,10 @@ lane RAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run layout_eighth (metals M3 to M7, macro outlines in black), drawn
+The picture is the routed layout of run layout_ninth (metals M3 to M7, macro outlines in black), drawn
 from its GDS by `make layout-image`: the row floorplan (DR-19), with the entry RAMs in one row along the
-north edge over the banks. It is not clean: three passes of detailed routing left 14,973 violations, 72
-of them M6 shorts (runs/layout_eighth.rst). It has had no sign-off run; the targets below are still those
-of layout_sixth, the column floorplan.
+north edge over the banks. It is not clean: three passes of detailed routing left 17,919 violations, 106
+of them M6 shorts (runs/layout_ninth.rst).
 
 ## RTL freeze
 
@@ -32,36 +31,33 @@ failing test, and coverage runs in CI.
 
 ## Targets
 
-Figures come from commit a541176 (flow of 6cd804b, entry RAMs in columns) and the runs named. The last
-full sign-off run is part of runs/layout_sixth.rst, whose routing ran six passes on the global route of
-layout_fourth and layout_fifth. Its verdict is SIGNOFF OPEN (21 checks pass, 7 open, every open item in
+Figures come from the flow of commit b9e71e4 (row floorplan) and the runs named. The last full sign-off
+run is part of runs/layout_ninth.rst, which built the row floorplan from an empty build folder and ran
+three routing passes. Its verdict is SIGNOFF OPEN (21 checks pass, 7 open, every open item in
 signoff/pending). The block is **not signed off**. The final netlist is equivalent to the RTL and passes
-every gate-level run, and routing, timing, clock slew, port skew and IR drop are open. Routing has missed
-on three layouts (layout_second, layout_third, layout_fourth, which layout_fifth and layout_sixth route
-further), and its best figure and cause stand in signoff/pending. The row floorplan of the present flow
-(runs/floorplan_row.rst) has no fully routed or signed-off layout yet.
+every gate-level run; routing, timing, clock slew, port skew and IR drop are open.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -391.7 ps at SS (5,837 endpoints), -181.2 ps at TT, -58.4 ps at FF | layout_sixth |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -187.3 ps at SS (3,824 endpoints, 143.7 ns in all) | layout_ninth |
 | fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction of layout_fifth; not read again) | layout_fifth |
-| hold, also at FF | no violation | -334.6 ps at SS, -313.5 ps at FF on load-pipe scan inputs; removal -316.7 ps in capture | layout_sixth |
-| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_sixth |
+| hold, also at FF | no violation | -158.5 ps at SS, -188.0 ps at FF; removal -125.2 ps in capture and shift from `fabric_rst_n` | layout_ninth |
+| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_ninth |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
-| starting utilization | 56% | 56.0%; 64.1% routed (check-layout), 64.6% (sign-off) | `make check-layout`, layout_sixth |
-| SLVT share | at most 25% of cells | 1.74% of cells, 1.77% of area | `make check-layout`, layout_sixth |
-| clock-pin slew at TT | 60 ps (sign-off) | 335.3 ps, 1,674 of 8,718 pins over | layout_sixth |
-| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 146.8 ps, 687 of 1,513 over at SS | layout_sixth |
-| clock skew, `core_clk` | 10% of the period (plan) | 182.1 ps slow, 168.6 ps fast (placement parasitics) | `make check-layout`, layout_sixth |
-| insertion delay | 450 ps (plan) | 669.7 ps slow, 449.8 ps fast (placement parasitics) | `make check-layout`, layout_sixth |
+| starting utilization | 56% | 56.0%; 63.6% routed (check-layout) | `make check-layout`, layout_ninth |
+| SLVT share | at most 25% of cells | 2.47% of cells, 2.22% of area | `make check-layout`, layout_ninth |
+| clock-pin slew at TT | 60 ps (sign-off) | 220.1 ps, 95 of 8,718 pins over | layout_ninth |
+| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 72.2 ps, 4 of 1,504 over at SS | layout_ninth |
+| clock skew, `core_clk` | 10% of the period (plan) | 192.0 ps slow, 157.5 ps fast (placement parasitics) | `make check-layout`, layout_ninth |
+| insertion delay | 450 ps (plan) | 679.6 ps slow, 436.1 ps fast (placement parasitics) | `make check-layout`, layout_ninth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 22,030 router violations after six passes (93,689 after one, 30,147 after four), 22,197 markers and 6,383 shorts by the routing check; 315 LVS shorts; 1,341 DRC markers outside the stock classes | layout_sixth |
-| static IR drop | within 3% per rail | 4.64% VDD, 4.90% VSS, at an entry RAM | layout_sixth |
-| power | (none) | 160.4 mW at the workload's activity, 135.9 mW of it in the SRAMs | layout_sixth |
-| sustained store rate | 2.0 stores a cycle | 2.00 | layout_sixth (bench) |
-| coverage | 90% of lines and branches | 100% and 100% | layout_sixth |
-| mutants | signoff's bars | 100% of mutants, 95% of control mutants | layout_sixth |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 17,919 router violations after three passes; 17,655 markers and 2,744 shorts by the routing check; 732 LVS shorts; DRC markers in 15 of 18 rules | layout_ninth |
+| static IR drop | within 3% per rail | 5.46% VDD, 4.49% VSS, at the entry RAM row | layout_ninth |
+| power | (none) | 159.9 mW at the workload's activity | layout_ninth |
+| sustained store rate | 2.0 stores a cycle | 2.00 | layout_ninth (bench) |
+| coverage | 90% of lines and branches | 100% and 100% | layout_ninth |
+| mutants | signoff's bars | pass (one control mutant survives, 94) | layout_ninth |
 | ECO cells | at most 300 added or moved | 183 cells added (2 flops), none moved, 73 dead gates swept (`eco_cells` = 183 by the frozen check) | runs/eco_trial.rst |
 
 Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
@@ -82,9 +78,9 @@ Closed:
 - the project's own checks: four-state reset simulation, scan shift through all 16 chains, the reset
   structure check, the layout check, and the cycle-exact comparison against 690b5d3
   (runs/compare_base.rst). Each was seen to fail on a bad input;
-- five full `signoff run`s with `--record` (runs/signoff_first.rst, runs/signoff_third.rst,
-  runs/signoff_fourth.rst, runs/layout_fifth.rst, runs/layout_sixth.rst); every open item of the last one
-  stands in signoff/pending;
+- six full `signoff run`s with `--record` (runs/signoff_first.rst, runs/signoff_third.rst,
+  runs/signoff_fourth.rst, runs/layout_fifth.rst, runs/layout_sixth.rst, runs/layout_ninth.rst); every
+  open item of the last one stands in signoff/pending;
 - `make signoff` of the base from a clean checkout of cabff07: 4 hours 47 minutes at 14 threads with
   four routing passes, 65 minutes of it sign-off (runs/layout_fifth.rst). It reproduced layout_fourth up
   to the first routing pass;
@@ -98,17 +94,23 @@ Closed:
 
 Open:
 
-- routing on the row floorplan: layout_eighth (commit 1432f5c, runs/layout_eighth.rst) ran three passes,
-  52,133 then 15,834 then 14,973 violations, M6 shorts 72 (2,759 at best on the columns); the later rows of
-  the router's schedule (`make reroute`) have not run on it, and no sign-off run, LVS or IR analysis has
-  been made of it. Its global route overflows 4,931 gcells, more than the row trial's 2,872, mostly over
-  chunk 3 and in the north-west corner, with 1,546 more hold buffers from the tree;
-- repair after global routing: design-rule repair took the row trial's setup WNS from -303.0 to -148.8 ps
-  in a probe, but in the flow it hung for two hours and the probe's setup repair stopped on GRT-0229, so
-  layout_eighth ran without it (setup -321.9 ps, TNS -55.2 ns, hold -122.1 ps at global route);
-- the entry RAM lanes' clock taps: all fourteen lane buffers east of lane 0 hang on one level-3 net, and
-  lanes 5 to 7 arrive 97 ps later at global route than with placement parasitics; the banks' taps now agree
-  within 13 ps. The first tap needs the same 50 um bound as the higher ones (not run);
+- routing on the row floorplan: layout_ninth (flow of b9e71e4, runs/layout_ninth.rst), rebuilt from an
+  empty build folder, ran three passes, 55,054 then 19,305 then 17,919 violations, 106 of them M6 shorts;
+  layout_eighth (1432f5c) had reached 14,973 and 72 on the same floorplan without repair after global
+  routing. The later rows of the router's schedule (`make reroute`) have not run on either. The global
+  route overflows 4,549 gcells, nearly all horizontal, in the north-west corner and in the channel
+  between bank chunks 2 and 3, which the L2 ports' nets and the pins of two chunks share, with only M6
+  running west to east over the banks;
+- repair after global routing: design-rule and setup repair now run outside an incremental global route
+  in 11 minutes (setup -252.2 to -148.1 ps at SS); hold repair there reroutes the whole grid for every
+  buffer and does not finish, so the flow leaves it out, and the flow's final extraction of layout_ninth
+  misses hold by up to 158.5 ps, behind a clock leaf of load pipe 1 that routing stretched to 279 ps;
+- the entry RAM lanes' clock taps: the bound on the first tap ran in layout_ninth and changed nothing for
+  the lanes, since no leaf near lanes 5 to 7 has a driver within 50 um; they arrive 73 ps later at global
+  route than with placement parasitics. A repeater of their own near the lanes has not been tried;
+- test-mode removal from `fabric_rst_n`: a probe on layout_ninth's tree found 26 endpoints failing,
+  worst -177.8 ps at SS, and capture-mode hold repair cleared them with 206 buffers. The flow's new
+  `testhold` stage does that repair after the tree; it has run on that tree alone, not through routing;
 - routing, missed on three layouts of the column floorplan. One routing pass left 244,408 violations on
   layout_second, 206,767 on layout_third and 93,689 on layout_fourth; on the same global route six passes
   left 22,030 (layout_sixth), and thirteen further passes of the new `reroute` stage, one at a time on
@@ -121,24 +123,27 @@ Open:
   therefore puts the entry RAMs in one row over the array (DR-19): its global route after the clock tree
   overflows 2,872 gcells against 47,157, with a tenth less wire, and its first routing pass left 49,950
   violations against 93,689 (a trial; the passes after the first have not run);
-- timing: setup -388.5 ps at SS, hold -334.6 ps on load-pipe scan inputs, no repair after global routing,
-  and test-mode removal from `fabric_rst_n`, which the flow does not time;
-- the clock tree against sign-off's clock-pin slew (335.3 ps against 60 at TT) and port-register skew
-  (146.8 ps against 53.6), and the layout check's skew (182.1 ps) and insertion delay (669.7 ps). Each
+- timing at sign-off of layout_ninth: setup -187.3 ps at SS (3,824 endpoints), hold -158.5 ps at SS and
+  -188.0 ps at FF behind load pipe 1's stage-4 clock leaves, removal -125.2 ps from `fabric_rst_n` in
+  capture and shift; no timing repair runs on the routed database yet;
+- the clock tree against sign-off's clock-pin slew (220.1 ps against 60 at TT, 95 pins, on layout_ninth;
+  335.3 ps and 1,674 pins on the columns) and port-register skew (72.2 ps against 53.6, 4 registers), and
+  the layout check's skew (192.0 ps) and insertion delay (679.6 ps). On the column floorplan, each
   entry row's clock gate drives registers 150 um apart; a trial that clones such gates
   (runs/cts_split.rst) cut the clock pins over 60 ps at placement parasitics from 1,201 to 168, the hold
   buffers by 2,001 and the global route's hold miss from -359.5 to -107.8 ps, but setup TNS at global
   route grew from -537.1 to -882.6 ns. Cloning only the gates outside the entry table gave -127.2 ps of
   hold and -810.0 ns of setup TNS at global route, so the flow uses neither;
-- static IR drop of 4.9% at an entry RAM of the column floorplan, not yet analysed on the row;
+- static IR drop: 5.46% on VDD and 4.49% on VSS at the entry RAM row of layout_ninth, against 3%; the grid
+  has not been redrawn for the row floorplan;
 - the snoop-hold ECO's sign-off: it was routed on layout_fourth with one pass (95,466 router
   violations), and no full sign-off run of the ECO has been made. Its script now keeps the base's wires
   and routes only the nets that the patch touched (doc/eco.rst); that version has not run;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
 - the ECO in `make signoff`: the target now builds and signs off the ECO too, and no clean-checkout run
-  of that has been made. The ECO's base is the base flow's final database, which the row floorplan has
-  not yet reached.
+  of that has been made. The ECO's base is the base flow's final database, which the row floorplan
+  reached in layout_ninth; the ECO has not run on it.
 
 ## Building and testing
 

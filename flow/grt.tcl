@@ -1,5 +1,6 @@
 source flow/common.tcl
-read_checkpoint cts {slow fast}
+# The test-mode hold stage follows the tree and adds only buffers.
+read_checkpoint testhold {slow fast}
 set ::clock_tree_built 1
 # The tree stage wrote the constraints with the port budgets resolved. Measuring the arrivals of
 # 9,000 registers again would take most of an hour.

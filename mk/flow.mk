@@ -20,7 +20,7 @@ mkdir -p $(FLOW_BUILD)/$(1)
 openroad -no_init -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 || { tail -n 40 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan place cts grt route reroute finish views gds power-sources check-floorplan place-image layout-image FORCE
+.PHONY: synth floorplan pdn scan place cts testhold grt route reroute finish views gds power-sources check-floorplan place-image layout-image FORCE
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so a
@@ -42,6 +42,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,scan,flow/scan.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
+$(eval $(call content_stamp,testhold,flow/testhold.tcl $(FLOW_SETTINGS) $(FLOW_SDC)))
 $(eval $(call content_stamp,grt,flow/grt.tcl $(FLOW_SETTINGS) $(FLOW_SDC),FLOW_ROUTE_REPAIR=$(FLOW_ROUTE_REPAIR)))
 $(eval $(call content_stamp,route,flow/route.tcl $(FLOW_SETTINGS),FLOW_DROUTE_ITERATIONS=$(FLOW_DROUTE_ITERATIONS)))
 $(eval $(call content_stamp,reroute,flow/reroute.tcl $(FLOW_SETTINGS),FLOW_REROUTE_ROWS=$(FLOW_REROUTE_ROWS) FLOW_REROUTE_DEADLINE=$(FLOW_REROUTE_DEADLINE)))
@@ -56,6 +57,7 @@ pdn: $(FLOW_BUILD)/pdn/$(FLOW_TOP).odb
 scan: $(FLOW_BUILD)/scan/$(FLOW_TOP).odb
 place: $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 cts: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
+testhold: $(FLOW_BUILD)/testhold/$(FLOW_TOP).odb
 grt: $(FLOW_BUILD)/grt/$(FLOW_TOP).odb
 route: $(FLOW_BUILD)/route/$(FLOW_TOP).odb
 reroute: $(FLOW_BUILD)/reroute/$(FLOW_TOP).odb
@@ -83,7 +85,10 @@ $(FLOW_BUILD)/place/$(FLOW_TOP).odb: $(FLOW_STAMPS)/place.sha $(FLOW_BUILD)/scan
 $(FLOW_BUILD)/cts/$(FLOW_TOP).odb: $(FLOW_STAMPS)/cts.sha $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 	$(call flow_stage,cts)
 
-$(FLOW_BUILD)/grt/$(FLOW_TOP).odb: $(FLOW_STAMPS)/grt.sha $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
+$(FLOW_BUILD)/testhold/$(FLOW_TOP).odb: $(FLOW_STAMPS)/testhold.sha $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
+	$(call flow_stage,testhold)
+
+$(FLOW_BUILD)/grt/$(FLOW_TOP).odb: $(FLOW_STAMPS)/grt.sha $(FLOW_BUILD)/testhold/$(FLOW_TOP).odb
 	$(call flow_stage,grt)
 
 $(FLOW_BUILD)/route/$(FLOW_TOP).odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/grt/$(FLOW_TOP).odb

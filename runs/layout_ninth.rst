@@ -201,3 +201,17 @@ sim-scan-final check-layout check-resets layout-image``): the reset simulation (
 scan shift through all 16 chains and the reset structure check pass. The layout check passes 15 items and
 misses 3, all on the tree with placement parasitics: ``core_clk`` skew 192.0 ps at SS and 157.5 ps at FF
 against 107.1, and insertion delay 679.6 ps at SS against 450. SLVT cells are 2.47% of cells.
+
+What the next layout takes from this run
+----------------------------------------
+
+- The ``testhold`` stage (commit 27f1052, merged after this run) repairs hold and removal with the capture
+  constraints after the tree. Run on this layout's tree alone, it found 249 endpoints, inserted 206
+  buffers in under a minute and left ``fabric_rst_n`` removal at +92.8 ps at SS and +18.1 ps at FF. It
+  has not run through routing.
+- Hold after routing needs a repair on the routed database, since the repair after global routing does
+  not finish; the misses sit behind one gated tree (load pipe 1, stage 4) whose level-2 net routing
+  stretched.
+- The lanes east of lane 0 need a clock repeater of their own; the first-tap bound cannot reach them.
+- The overflow in the channel between bank chunks 2 and 3 and in the north-west corner, and the IR drop at
+  the entry RAM row, call for floorplan and grid changes that have not been tried.

@@ -154,7 +154,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 | command | what it does |
 | --- | --- |
 | `make check` | what CI runs: lock, design, bench, mutants and coverage through `signoff`, the flow to placement, the floorplan check and the early sign-off |
-| `make place`, `make cts`, `make grt`, `make route`, `make reroute` | the flow under `build/flow`, each stage from the last one's database; `reroute` runs further rows of the router's schedule on the routed database (`FLOW_REROUTE_ROWS`, none by default) |
+| `make place`, `make cts`, `make testhold`, `make grt`, `make route`, `make reroute` | the flow under `build/flow`, each stage from the last one's database; `testhold` repairs hold and removal with the capture constraints after the tree; `reroute` runs further rows of the router's schedule on the routed database (`FLOW_REROUTE_ROWS`, none by default) |
 | `make gds views` | the final database, netlists, SPEF, abstract LEF, GDS, a Liberty view for each corner and an SDC for each mode |
 | `make signoff` | the whole flow to GDS and the views, a full `signoff run --record`, the project's own checks on the final netlist and layout, then the same for the ECO |
 | `make layout-image` | the picture of the routed layout from the final GDS |

@@ -215,3 +215,15 @@ What the next layout takes from this run
 - The lanes east of lane 0 need a clock repeater of their own; the first-tap bound cannot reach them.
 - The overflow in the channel between bank chunks 2 and 3 and in the north-west corner, and the IR drop at
   the entry RAM row, call for floorplan and grid changes that have not been tried.
+
+The ``testhold`` stage through global routing
+---------------------------------------------
+
+After this run, the flow of 82f0109 ran ``testhold`` and ``grt`` on a copy of this run's stages up to
+the tree (``make grt NUM_THREADS=14 FLOW_ROUTE_REPAIR=1`` with ``FLOW_BUILD`` in a folder of its own).
+``testhold`` gave the same figures at fourteen threads as at one (206 buffers, ``fabric_rst_n`` removal
++92.8 ps at SS). Global routing then overflowed 6,484 gcells against 4,549 without the stage, and before
+its repair showed setup -379.4 ps at ``entry_mask[1369]`` (-252.2 without) and hold -94.5 ps (-143.6).
+206 buffers on the reset paths moved the global route's result this much, so the overflow figures of
+single runs are less firm than their digits suggest. The repair after it had not finished when this
+record was written, and the layout was not routed.

@@ -110,7 +110,9 @@ Open:
   route than with placement parasitics. A repeater of their own near the lanes has not been tried;
 - test-mode removal from `fabric_rst_n`: a probe on layout_ninth's tree found 26 endpoints failing,
   worst -177.8 ps at SS, and capture-mode hold repair cleared them with 206 buffers. The flow's new
-  `testhold` stage does that repair after the tree; it has run on that tree alone, not through routing;
+  `testhold` stage does that repair after the tree; on layout_ninth's tree it ran through global routing,
+  which then overflowed 6,484 gcells against 4,549 and showed setup -379.4 ps before repair (-252.2
+  without), and it has not been routed;
 - routing, missed on three layouts of the column floorplan. One routing pass left 244,408 violations on
   layout_second, 206,767 on layout_third and 93,689 on layout_fourth; on the same global route six passes
   left 22,030 (layout_sixth), and thirteen further passes of the new `reroute` stage, one at a time on

@@ -225,5 +225,6 @@ the tree (``make grt NUM_THREADS=14 FLOW_ROUTE_REPAIR=1`` with ``FLOW_BUILD`` in
 +92.8 ps at SS). Global routing then overflowed 6,484 gcells against 4,549 without the stage, and before
 its repair showed setup -379.4 ps at ``entry_mask[1369]`` (-252.2 without) and hold -94.5 ps (-143.6).
 206 buffers on the reset paths moved the global route's result this much, so the overflow figures of
-single runs are less firm than their digits suggest. The repair after it had not finished when this
-record was written, and the layout was not routed.
+single runs are less firm than their digits suggest. Design-rule repair took 6 minutes and TNS from -54.0 to
+-29.2 ns; the setup repair after it had not finished when this record was written, and the layout was
+not routed.

@@ -2,7 +2,9 @@
 # hold, each followed by legalization inside an incremental global route as in flow/grt.tcl, with the
 # time each took and the slack after it.
 # PROBE_DB is a global-routing database; PROBE_SDC the constraints that its tree stage wrote;
-# PROBE_STEPS lists the steps to run, of drv, setup and hold.
+# PROBE_STEPS lists the steps to run, of drv, setup, hold and hold_spef. hold_spef keeps the global route's
+# parasitics of every existing net (written out and read back) but prices the nets that the repair makes
+# or changes by placement, so that no hold buffer calls the global router.
 source flow/common.tcl
 read_libraries {slow fast}
 read_db $::env(PROBE_DB)
@@ -27,6 +29,20 @@ foreach step $::env(PROBE_STEPS) {
     drv { repair_design }
     setup { repair_timing -setup -repair_tns 20 -max_iterations 100 }
     hold { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 }
+    hold_spef {
+      set spef [file join $::env(PROBE_OUT) grt.spef]
+      estimate_parasitics -global_routing -spef_file $spef
+      estimate_parasitics -placement
+      # The estimate writes one file per corner, named after it.
+      foreach corner {slow fast} {
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
+      }
+      summary "global-route parasitics read back"
+      puts "hold repair from [clock format [clock seconds] -format %T]"
+      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3
+      puts "hold repair done at [clock format [clock seconds] -format %T]"
+      summary "after hold repair, placement parasitics on changed nets"
+    }
     default { error "unknown step $step" }
   }
   global_route -start_incremental

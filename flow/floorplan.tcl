@@ -46,9 +46,11 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set core_right [expr {$core_margin + $core_width}]
 set core_bottom $core_margin
-# The array stands on the south edge, on the first macro grid line above the halo, so that the entry RAMs
-# can form one row above it along the north edge.
-set array_bottom [expr {ceil(($core_bottom + $macro_halo) / $macro_grid_y - 1e-9) * $macro_grid_y}]
+# The array stands on the south edge, on the first macro grid line inside the core, its halo reaching into
+# the core margin, so that the entry RAMs can form one row above it along the north edge. Over a bank only
+# M6 runs west to east, so the two rows of banks stand apart by a gap in which M2, M4 and M6 cross the
+# array (layout_ninth's global route overflowed on M6 over chunk 3).
+set array_bottom [expr {ceil($core_bottom / $macro_grid_y - 1e-9) * $macro_grid_y}]
 
 # Chunk 1 and chunk 2 stand back to back, so each mirrored pair faces its own channel.
 set chunk_x(3) [snap_down [expr {$core_right - $east_strip - $bank_width}] $macro_grid_x]
@@ -61,7 +63,7 @@ foreach bank $banks {
   regexp {(\d+)\D*$} [$bank getName] -> index
   set chunk [expr {$index % 4}]
   set way0 [expr {$index / 4}]
-  set y [expr {$way0 == 0 ? $array_bottom + $bank_height : $array_bottom}]
+  set y [expr {$way0 == 0 ? $array_bottom + $bank_height + $bank_row_gap : $array_bottom}]
   place_macro -macro_name [$bank getName] -location [list $chunk_x($chunk) $y] \
     -orientation [dict get $chunk_orient $chunk]
 }
@@ -76,7 +78,9 @@ set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 set core_top [expr {$core_bottom + $core_height}]
-set row_y [snap_down [expr {$core_top - $macro_halo - $lane_height}] $macro_grid_y]
+# The row's halo reaches into the core margin, which leaves the strip between the row and the array as wide
+# as before the gap between the bank rows.
+set row_y [snap_down [expr {$core_top - $lane_height}] $macro_grid_y]
 set row_west $chunk_x(0)
 set row_east [expr {$chunk_x(3) + $bank_width}]
 set row_channel [expr {($row_east - $row_west - 8 * $lane_width) / 3}]
@@ -169,13 +173,14 @@ proc compare_bit {a b} {
 }
 
 set middle_y [expr {$die_height / 2}]
-set array_middle [expr {$array_bottom + $bank_height}]
+set array_middle [expr {$array_bottom + $bank_height + $bank_row_gap / 2}]
 place_edge west {st0_* st1_* sb_empty} $middle_y [expr {$die_height - 4}]
 place_edge west {ld0_* ld1_*} 4 $middle_y
 place_edge east {own_*} [expr {$array_middle + $bank_height * 0.75}] [expr {$die_height - 4}]
 place_edge east {fill_* evict_*} [expr {$array_middle - $bank_height * 0.75}] [expr {$array_middle + $bank_height * 0.75}]
 place_edge east {snp_*} 4 [expr {$array_middle - $bank_height * 0.75}]
-place_edge north {fabric_clk fabric_rst_n ahb_*} 4 [expr {$die_width / 2}]
+# The AHB pins stay west of the entry RAM row, whose M5 and M7 they would otherwise cross.
+place_edge north {fabric_clk fabric_rst_n ahb_*} 4 [expr {min($die_width / 2, $row_west - 4)}]
 place_edge south {scan_in* scan_out*} 4 [expr {$die_width / 2 - 6}]
 place_edge south {core_clk} [expr {$die_width / 2 - 1}] [expr {$die_width / 2 + 1}]
 place_edge south {core_rst_n test_mode scan_en} [expr {$die_width / 2 + 6}] [expr {$die_width / 2 + 24}]

@@ -59,16 +59,46 @@ if {![info exists ::env(FLOW_ROUTE_REPAIR)] || $::env(FLOW_ROUTE_REPAIR)} {
 
   # Bounded, since the row trial's setup repair outside an incremental global route at one thread had
   # not finished its first iteration in an hour.
-  # Hold is not repaired here. With the global route's parasitics, each hold buffer reroutes its nets
-  # and updates timing before the next endpoint (a stack sample showed FastRoute under
-  # updateParasitics inside repairEndHold), and on layout_ninth the repair had not finished its first
-  # report interval of 931 endpoints after 21 minutes. The tree stage has repaired hold with placement
-  # parasitics; what routing moved stays for the routed database.
   puts "repair from [clock format [clock seconds] -format %T]"
   repair_timing -setup -repair_tns 20 -max_iterations 100
   puts "setup repair done at [clock format [clock seconds] -format %T]"
   legalize_rerouted congestion_repaired.rpt
   puts "repair done at [clock format [clock seconds] -format %T]"
+  report_worst_slack -min
+
+  # HOLD
+  # Routing stretches some clock branches that cross the array, and layout_ninth's sign-off missed hold
+  # by up to 188 ps behind load pipe 1's stage-4 tree, as its global route had foretold (-143.6 ps).
+  # With the global route's parasitics, each hold buffer reroutes its nets and updates timing before
+  # the next endpoint (a stack sample showed FastRoute under updateParasitics inside repairEndHold), and
+  # on layout_ninth that repair had not finished its first report interval of 931 endpoints in 21
+  # minutes. So the global route's parasitics of every net are written out and read back over placement
+  # estimates: the nets that the repair makes or changes are priced by placement, the rest keep their
+  # global routes. On layout_ninth's global-route database this repaired 962 endpoints with 2,036
+  # buffers in 6 minutes, from -143.7 to +10.0 ps, with setup unchanged (scripts/probes/grt_repair.tcl,
+  # step hold_spef).
+  # On that probe, legalization and the rerouting after it left -30.5 ps, so a second round follows
+  # where hold still misses.
+  set spef [stage_file grt global.spef]
+  for {set round 1} {$round <= 2} {incr round} {
+    set worst_hold [sta::worst_slack_cmd min]
+    puts "hold round $round from [clock format [clock seconds] -format %T], worst hold slack [sta::format_time $worst_hold 1]"
+    if {$worst_hold >= 0} {
+      break
+    }
+    estimate_parasitics -global_routing -spef_file $spef
+    estimate_parasitics -placement
+    # The estimate writes one file per corner, named after it.
+    foreach corner {slow fast} {
+      read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+    legalize_rerouted congestion_hold_$round.rpt
+    foreach corner {slow fast} {
+      file delete [file rootname $spef]_$corner.spef
+    }
+  }
+  puts "hold repair done at [clock format [clock seconds] -format %T]"
 }
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > [stage_file grt setup.rpt]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > [stage_file grt hold.rpt]

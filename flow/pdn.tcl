@@ -34,8 +34,13 @@ add_pdn_connect -grid banks -layers {M4 M5}
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid lanes -layer M5 -width $m5_width -spacing $m5_spacing -pitch $regfile_m5_pitch -offset 0.600
+# layout_ninth dropped 5.46% on VDD at lane 5 with one M7 pair per lane from the core grid, so the lanes get
+# M7 pairs of their own, which take their current from M6 to M8 within the lane.
+add_pdn_stripe -grid lanes -layer M7 -width $m7_width -spacing $m7_spacing -pitch $regfile_m7_pitch -offset 0.800
 add_pdn_connect -grid lanes -layers {M4 M5}
 add_pdn_connect -grid lanes -layers {M5 M6}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid lanes -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

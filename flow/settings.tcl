@@ -71,6 +71,7 @@ set core_margin 1.35
 set bank_channel 10.0
 set east_strip 12.0
 set macro_halo 2.0
+set bank_row_gap 4.32                    ;# between the two rows of banks, two macro grid steps
 set macro_grid_x 0.432
 set macro_grid_y 2.160
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -92,6 +93,7 @@ set top_width 1.600
 set top_spacing 3.400
 set top_pitch 10.000
 set regfile_m5_pitch 2.700
+set regfile_m7_pitch 5.400
 set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
 

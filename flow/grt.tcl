@@ -75,30 +75,28 @@ if {![info exists ::env(FLOW_ROUTE_REPAIR)] || $::env(FLOW_ROUTE_REPAIR)} {
   # minutes. So the global route's parasitics of every net are written out and read back over placement
   # estimates: the nets that the repair makes or changes are priced by placement, the rest keep their
   # global routes. On layout_ninth's global-route database this repaired 962 endpoints with 2,036
-  # buffers in 6 minutes, from -143.7 to +10.0 ps, with setup unchanged (scripts/probes/grt_repair.tcl,
-  # step hold_spef).
-  # On that probe, legalization and the rerouting after it left -30.5 ps, so a second round follows
-  # where hold still misses.
-  set spef [stage_file grt global.spef]
-  for {set round 1} {$round <= 2} {incr round} {
-    set worst_hold [sta::worst_slack_cmd min]
-    puts "hold round $round from [clock format [clock seconds] -format %T], worst hold slack [sta::format_time $worst_hold 1]"
-    if {$worst_hold >= 0} {
-      break
-    }
+  # buffers in 6 minutes (scripts/probes/grt_repair.tcl, step hold_spef). On layout_tenth's it found
+  # 1,368 endpoints (TNS -36.3 ns), took them to -99.4 ps with 4,156 buffers (5% of the cells) and then
+  # stopped the stage with RSZ-0060 at the buffer bound, so the repair is left out unless
+  # FLOW_ROUTE_HOLD=1, and a bound reached no longer stops the stage.
+  if {[info exists ::env(FLOW_ROUTE_HOLD)] && $::env(FLOW_ROUTE_HOLD)} {
+    puts "hold repair from [clock format [clock seconds] -format %T]"
+    set spef [stage_file grt global.spef]
     estimate_parasitics -global_routing -spef_file $spef
     estimate_parasitics -placement
     # The estimate writes one file per corner, named after it.
     foreach corner {slow fast} {
       read_spef -corner $corner [file rootname $spef]_$corner.spef
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-    legalize_rerouted congestion_hold_$round.rpt
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
+      puts "hold repair stopped: $message"
+    }
+    legalize_rerouted congestion_hold.rpt
     foreach corner {slow fast} {
       file delete [file rootname $spef]_$corner.spef
     }
+    puts "hold repair done at [clock format [clock seconds] -format %T]"
   }
-  puts "hold repair done at [clock format [clock seconds] -format %T]"
 }
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > [stage_file grt setup.rpt]
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > [stage_file grt hold.rpt]

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed once before design work, by reviewers given only the requirements and the plan. Each
 row is a failing case that they showed, the fix that the plan took, and the test or run that covers it.
-DR-19 was found later by the project's own layouts and changed the floorplan; that change has had no
-review by people outside the work. The
+DR-19 and DR-20 were found later by the project's own layouts and changed the floorplan; those changes
+have had no review by people outside the work. The
 bench runs are those of tb/l1d_store_tb.sv, named by their plusargs.
 
 .. list-table::
@@ -195,3 +195,12 @@ interface and the RTL as they stood, and each now has a directed case in bench `
        no macro.
      - runs/floorplan_row.rst (placement, global-route probe, clock tree and global route); the
        floorplan check's macro rule
+   * - DR-20
+     - Over a data bank only M6 runs west to east, and the two rows of banks stood back to back, so the
+       array was one wall 168 um tall. layout_ninth's global route overflowed 2,711 gcells on M6, nearly
+       all over chunk 3, which the bank read data of all eight banks, the eviction data and the L2 port
+       nets cross.
+     - medium
+     - The two rows of banks stand 4.32 um apart, so that M2, M4 and M6 cross the array between them,
+       and the east-edge fill and eviction pins are centred on that gap.
+     - runs/layout_tenth.rst (global route by bin against layout_ninth)

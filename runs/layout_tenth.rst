@@ -1,0 +1,152 @@
+Tenth layout: a gap between the bank rows, M7 over the entry RAMs, test-mode hold
+===================================================================================
+
+This run changed the floorplan and the grid where :doc:`layout_ninth` had shown the causes of its misses,
+and carried the testhold stage through routing. It was built in a build folder of its own, from synthesis,
+with the flow of the branch merged after it::
+
+    make route NUM_THREADS=14 FLOW_ROUTE_REPAIR=1 FLOW_DROUTE_ITERATIONS=2
+
+Synthesis gave the netlist of the RTL freeze again (the same file as layout_ninth's, byte for byte).
+
+Changes to the flow
+-------------------
+
+- ``flow/floorplan.tcl``: layout_ninth's global route overflowed 2,711 gcells on M6, nearly all over
+  chunk 3 (x 144 to 164 um, below the entry RAM row), where only M6 runs west to east and the bank read
+  data of all eight banks, the eviction data and the L2 port nets cross; the channel between chunks 2 and 3
+  itself overflowed 78. The array now stands on the first macro grid line inside the core (y 2.16 um,
+  its halo reaching into the core margin), and the two rows of banks stand 4.32 um apart
+  (``bank_row_gap``), so that M2, M4 and M6 cross the array in the gap. The entry RAM row moved up by one
+  macro grid step (y 181.44 um, its halo in the core margin), which kept the strip between the row and the
+  array as wide as before. The east-edge fill and eviction pins are centred on the gap, and the AHB pins
+  stay west of the entry RAM row (x 4 to 72.5 um).
+- ``flow/pdn.tcl``: layout_ninth's static drop was 5.46% on VDD at entry RAM lane 5, with one M7 pair of
+  the core grid for each 8.36 um lane. The lanes' macro grid now adds M7 pairs of its own every 5.4 um,
+  connected to M6 below and M8 above. Both nets stay connected (PSM-0040).
+- ``flow/grt.tcl``: an optional hold repair after global routing (``FLOW_ROUTE_HOLD=1``), described below.
+  This run's stage ran without it.
+
+Placement and clock tree
+------------------------
+
+Placement ended at setup -2.85 ps, TNS -3.9 ps at SS with placement parasitics (layout_ninth -6.7 ps).
+The tree stage took 38 minutes (layout_ninth 20): hold repair found 3,219 endpoints and inserted 7,746
+buffers (layout_ninth 2,820 and 6,768). After it, setup at SS was -44.5 ps at ``own_req_line[7]``, TNS
+-1.38 ns, and hold was met (+4.7 ps). Three of the 24 macro buffers found a leaf within reach, and four
+moved up the tree.
+
+The testhold stage found 25 of 337 ``fabric_rst_n`` endpoints failing removal in capture mode, worst
+-296.0 ps at SS and -179.1 ps at FF, and none of ``core_rst_n``. It inserted 89 buffers and took
+``fabric_rst_n`` to +104.3 ps at SS and +14.3 ps at FF.
+
+First global route: hold repair after it, stopped at its bound
+---------------------------------------------------------------
+
+The stage first ran with a hold repair after the setup repair. With the global route's parasitics each
+hold buffer calls the global router (layout_ninth's record), so the repair read the global route's
+parasitics of every net back from SPEF over placement estimates, which prices only the nets that the
+repair makes or changes by placement. On layout_ninth's global-route database that probe
+(``scripts/probes/grt_repair.tcl``, step ``hold_spef``) repaired 962 endpoints with 2,036 buffers in 6
+minutes, from -143.7 to +10.0 ps; after its legalization and reroute the hold slack was -30.5 ps (in a
+probe session that had not routed itself, 408 of the changed pins had no global route, so that figure is
+only indicative).
+
+This run's global route took 18.5 minutes and overflowed 7,994 gcells (M6 3,335, M4 2,555, M2 1,903;
+layout_ninth 4,549), with 1.677 m of wire. Before repair, setup at SS was -188.2 ps at
+``entry_mask[1577]``, TNS -66.4 ns, and hold -114.6 ps at ``u_load0.stage4_entry_word[41]`` (scan input).
+Design-rule repair inserted 125 buffers on 64 nets in 4 minutes; setup repair resized 1,033 cells, inserted
+49 buffers and cloned 7 in 12 minutes, to -54.5 ps before legalization. The hold repair then found 1,368
+endpoints (TNS -36.3 ns) and inserted 4,156 buffers in 11 minutes, 5% of the cells, which reached the bound
+``-max_buffer_percent 5`` at -99.4 ps (TNS -2.6 ns), and the repair stopped the stage::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 4156 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+    Error: grt.tcl, 102 RSZ-0060
+
+Hold at this global route is spread over far more endpoints than layout_ninth's sign-off found (80 at SS,
+284 at FF), and buffering it takes thousands of cells in the congested west half. The flow therefore
+leaves the repair out unless ``FLOW_ROUTE_HOLD=1``, and a bound reached no longer stops the stage. The
+global route ran again without it; the causes of these hold misses are the clock branches that cross the
+array (below), which the tree stage does not see.
+
+Clock branches across the array
+-------------------------------
+
+layout_ninth's worst hold path at FF (sign-off report ``timing/func/FF/hold.rpt``) ends at
+``u_load1.stage4_entry_word[63]``. Its capture clock passes ``clkbuf_2_2_0_u_load1.stage4_clk`` (75.6 fF,
+11 loads) and then ``clkbuf_leaf_7_u_load1.stage4_clk``, whose line shows 229.8 ps, nearly all of it the
+wire between the two. The level-2 buffer stands at x 139.1 um, in the channel between chunks 2 and 3,
+and its net reaches leaf buffers at x 139 to 143 um beside it, at x 100 to 103 um in the channel
+between chunks 0 and 1, and at x 73 um west of the array
+(``scripts/probes/net_pins.tcl`` on layout_ninth's final database). So one net of the tree
+crosses chunks 0 to 2, where only M6 runs west to east, and routing priced it far above the placement
+estimate that the tree was balanced on. The stage-4 registers of that load pipe stand on both sides of
+the array, and the tree's clustering does not split them by side. A tree stage that keeps each clock
+net on one side of the array (or that buffers a crossing net at the array's edge) is the remedy, and it
+has not been tried.
+
+Global route
+------------
+
+Global routing gives the same result with the same inputs: the stage without hold repair overflowed 7,994
+gcells again, in 21 minutes. The congestion report's overflow by region (``scripts/probes/congestion_bins.py``
+and a sum by region of the same report; the report counts 5,824 for layout_ninth and 7,874 for this run,
+a little below the router's totals):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - layout_ninth
+     - layout_tenth
+   * - chunk 3 and the channel west of it (x from 137 um, below the row)
+     - 2,576
+     - 1,970
+   * - of that, the rows at the gap (y 84 to 94 um)
+     - 140
+     - 41
+   * - the rest of the array (x 93 to 137 um, below the row)
+     - 615
+     - 751
+   * - north-west corner (x below 60 um, y from 160 um)
+     - 2,076
+     - 4,662
+   * - the entry RAM row's band (x from 60 um, y from 176 um)
+     - 370
+     - 424
+   * - elsewhere
+     - 187
+     - 67
+
+The gap took a quarter off the overflow over chunk 3, as intended, and the north-west corner doubled. There
+the overflow is horizontal and grows from y 176 um upward (733 at y 200 to 204 um against 366), while the
+cell density of the corner's 20 um bins is 31% to 62% (``scripts/probes/density.tcl``, layout_ninth 32%
+to 57%).
+
+The nets in that corner's overflow are local. Of the 3,000 nets named most often in its report entries
+(x below 60 um, y from 176 um), 2,800 have all their pins west of x 77 um and north of y 150 um; 16 reach
+the entry RAM row. ``scripts/probes/hold_sources.tcl`` on this run's global-route database counts the
+hold buffers by 20 um bin: the column at the west edge holds 2,668 of them, and the east strip 2,327,
+next to the port registers. Of the 1,949 in the corner (x 0 to 40 um, y from 160 um), 1,064 take their
+data from a port, 456 from ``u_ingest.store_data``, 265 from ``u_ingest.input_data`` and 26 from
+``u_ingest.input_mask``. So the corner is full of hold delay chains: on the store ports, whose minimum
+input delay is 0 from the mean register arrival while the ingest's input registers take their clock
+later, and from the ingest's input registers to its store registers on the next gated clock. The tree
+stage repairs these with buffers beside the registers, at the corner where the store pins stand. The
+remedy is in the tree: the ingest's input and store registers clocked no later than the mean arrival
+(the ports' budgets leave 580 ps for a gate or two, so setup has room), which the tree stage does not do
+yet. The layout of the pins and macros does not decide this corner; a trial below agrees.
+
+Trial: the row back at y 179.28 um
+----------------------------------
+
+To see whether the row's move into the margin caused the corner's overflow, a trial ran the same flow
+with only the row back at y 179.28 um (the gap kept), from floorplan to global route without repair,
+beside this run's global route and routing, at three threads (``FLOW_ROUTE_REPAIR=0``). Placement ended
+at -7.4 ps. Global routing took 27 minutes and overflowed 11,603 gcells (M6 5,180, M4 3,833, M2 2,304):
+north-west corner 6,019, chunk 3 and its channel 3,126, the rest of the array 1,060, the row's band
+1,250. The thread count changes the placement, so the trial's figures do not compare with this run's one
+for one; they do show that putting the row back does not relieve the corner, which agrees with the hold
+chains above. The trial was not routed and left no files in the repository.

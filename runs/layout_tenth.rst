@@ -131,13 +131,21 @@ the entry RAM row. ``scripts/probes/hold_sources.tcl`` on this run's global-rout
 hold buffers by 20 um bin: the column at the west edge holds 2,668 of them, and the east strip 2,327,
 next to the port registers. Of the 1,949 in the corner (x 0 to 40 um, y from 160 um), 1,064 take their
 data from a port, 456 from ``u_ingest.store_data``, 265 from ``u_ingest.input_data`` and 26 from
-``u_ingest.input_mask``. So the corner is full of hold delay chains: on the store ports, whose minimum
-input delay is 0 from the mean register arrival while the ingest's input registers take their clock
-later, and from the ingest's input registers to its store registers on the next gated clock. The tree
-stage repairs these with buffers beside the registers, at the corner where the store pins stand. The
-remedy is in the tree: the ingest's input and store registers clocked no later than the mean arrival
-(the ports' budgets leave 580 ps for a gate or two, so setup has room), which the tree stage does not do
-yet. The layout of the pins and macros does not decide this corner; a trial below agrees.
+``u_ingest.input_mask``. So the corner is full of hold delay chains, on the store ports and between the
+ingest's input and store registers, which the tree stage places beside the registers, at the corner where
+the store pins stand.
+
+Their cause is not a late clock. ``scripts/probes/arrivals.tcl`` on this run's tree (SS, placement
+parasitics, with the tree stage's constraints) puts the ports' reference register ``entry_mask[508]`` at
+571.1 ps and the ingest's input registers at a median of 572.9 ps (store registers 567.5 ps). The ports'
+minimum input delay is 0 from that reference register's clock pin, and with the 5% early and late derates
+on a clock path of some 570 ps the reference is taken about 28 ps early and the capturing register about
+28 ps late, with no common-path credit between a reference pin and a register. Every store input bit
+therefore needs some 60 ps of data delay plus the hold time and the 8 ps of uncertainty, which is two to
+three buffers on each of several hundred ports. The remedy is a shorter tree (the plan's insertion delay
+is 450 ps; this tree's is about 570 ps to the registers at SS, of which the delay chain at the root of the
+ungated tree is about 100 ps), not the floorplan, and it has not been tried.
+The layout of the pins and macros does not decide this corner; a trial below agrees.
 
 Trial: the row back at y 179.28 um
 ----------------------------------

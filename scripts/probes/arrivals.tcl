@@ -1,9 +1,17 @@
 # Probe: median latest clock arrival at register groups, SS, placement parasitics.
+# PROBE_DB is the database. PROBE_SDC, where set, names constraints with the port budgets resolved (the
+# tree stage's copy), read instead of the project's, which measure the mean arrival again. PROBE_GROUPS,
+# where set, lists the name patterns of the groups, and PROBE_PINS clock pins to report one by one.
 source flow/common.tcl
 read_libraries
 read_db $::env(PROBE_DB)
 set ::clock_tree_built 1
-read_constraints
+if {[info exists ::env(PROBE_SDC)]} {
+  read_sdc $::env(PROBE_SDC)
+  source $platform_dir/setRC.tcl
+} else {
+  read_constraints
+}
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
@@ -16,7 +24,21 @@ proc arrival {name} {
   return $latest
 }
 set block [ord::get_db_block]
-foreach pattern {entry_mask* entry_line* u_ingest.* u_load0.* u_load1.* head_select* own_req_line* entry_state*} {
+set groups {entry_mask* entry_line* u_ingest.* u_load0.* u_load1.* head_select* own_req_line* entry_state*}
+if {[info exists ::env(PROBE_GROUPS)]} {
+  set groups $::env(PROBE_GROUPS)
+}
+if {[info exists ::env(PROBE_PINS)]} {
+  foreach pin $::env(PROBE_PINS) {
+    set value [arrival $pin]
+    if {$value eq ""} {
+      puts [format "%-50s no core_clk arrival" $pin]
+    } else {
+      puts [format "%-50s %6.1f ps" $pin $value]
+    }
+  }
+}
+foreach pattern $groups {
   set values {}
   set count 0
   foreach inst [$block getInsts] {

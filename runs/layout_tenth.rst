@@ -138,9 +138,12 @@ the store pins stand.
 Their cause is not a late clock. ``scripts/probes/arrivals.tcl`` on this run's tree (SS, placement
 parasitics, with the tree stage's constraints) puts the ports' reference register ``entry_mask[508]`` at
 571.1 ps and the ingest's input registers at a median of 572.9 ps (store registers 567.5 ps). The ports'
-minimum input delay is 0 from that reference register's clock pin, and with the 5% early and late derates
-on a clock path of some 570 ps the reference is taken about 28 ps early and the capturing register about
-28 ps late, with no common-path credit between a reference pin and a register. Every store input bit
+minimum input delay is 0 from that reference register's clock pin, and the 5% early and late derates act
+on some 570 ps of clock path on both sides. The same probe's minimum path through ``st0_data[5]``
+(``PROBE_MIN_THROUGH``) takes the reference at 500.4 ps (early) and the capturing
+``u_ingest.input_data[5]`` at 566.2 ps (late), with 0.0 ps of clock reconvergence pessimism removed,
+although both clock paths share the tree down to ``clkbuf_2_2__f_core_clk``; after repair that path
+carries four buffers, three of them hold buffers, and meets hold by 65.6 ps at SS. Every store input bit
 therefore needs some 60 ps of data delay plus the hold time and the 8 ps of uncertainty, which is two to
 three buffers on each of several hundred ports. The remedy is a shorter tree (the plan's insertion delay
 is 450 ps; this tree's is about 570 ps to the registers at SS, of which the delay chain at the root of the

@@ -1,7 +1,8 @@
 # Probe: median latest clock arrival at register groups, SS, placement parasitics.
 # PROBE_DB is the database. PROBE_SDC, where set, names constraints with the port budgets resolved (the
 # tree stage's copy), read instead of the project's, which measure the mean arrival again. PROBE_GROUPS,
-# where set, lists the name patterns of the groups, and PROBE_PINS clock pins to report one by one.
+# where set, lists the name patterns of the groups, PROBE_PINS clock pins to report one by one, and
+# PROBE_MIN_THROUGH ports whose worst minimum-delay path is reported with its clock paths.
 source flow/common.tcl
 read_libraries
 read_db $::env(PROBE_DB)
@@ -36,6 +37,11 @@ if {[info exists ::env(PROBE_PINS)]} {
     } else {
       puts [format "%-50s %6.1f ps" $pin $value]
     }
+  }
+}
+if {[info exists ::env(PROBE_MIN_THROUGH)]} {
+  foreach port $::env(PROBE_MIN_THROUGH) {
+    report_checks -path_delay min -through [get_ports $port] -format full_clock_expanded -digits 1
   }
 }
 foreach pattern $groups {

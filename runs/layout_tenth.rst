@@ -161,3 +161,36 @@ north-west corner 6,019, chunk 3 and its channel 3,126, the rest of the array 1,
 1,250. The thread count changes the placement, so the trial's figures do not compare with this run's one
 for one; they do show that putting the row back does not relieve the corner, which agrees with the hold
 chains above. The trial was not routed and left no files in the repository.
+
+Detailed routing
+----------------
+
+Three passes (``FLOW_DROUTE_ITERATIONS=2``) took 85 minutes at fourteen threads, with a peak of 36.4 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - shorts (of them M6)
+     - minutes
+     - layout_ninth
+   * - 0
+     - 64,903
+     - 12,493 (1,406)
+     - 28.1
+     - 55,054, 9,207 (1,227)
+   * - 1
+     - 30,058
+     - 6,541 (333)
+     - 30.1
+     - 19,305, 3,092 (128)
+   * - 2
+     - 31,445
+     - 6,971 (305)
+     - 26.7
+     - 17,919, 3,029 (106)
+
+Routed wire is 1.471 m (layout_ninth 1.461 m). The third pass added violations, so this global route's
+overflow (7,994 against 4,549) reaches the router: the layout routes worse than layout_ninth at every pass,
+and what the gap gained over chunk 3 the north-west corner lost.

@@ -329,6 +329,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 4,549
      - 17,919 after pass 2
      - 23,397 (tree)
+   * - :doc:`layout_tenth`
+     - 99e661d
+     - 42
+     - gap between the bank rows, M7 over the entry RAMs, testhold, three routing passes, sign-off
+     - 52,343
+     - -44.5 after the tree; -121.1 at global route (repaired); -105.0 at the flow's extraction; SIGNOFF_SETUP at sign-off
+     - SIGNOFF_TNS (sign-off)
+     - SIGNOFF_HOLD (sign-off), 7,746 buffers at the tree
+     - 7,994
+     - 31,445 after pass 2
+     - 23,474 (tree)
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

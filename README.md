@@ -31,7 +31,10 @@ failing test, and coverage runs in CI.
 
 ## Targets
 
-Figures come from the flow of commit b9e71e4 (row floorplan) and the runs named. The last full sign-off
+Figures come from the flow of commit b9e71e4 (row floorplan) and the runs named. The flow now also keeps a
+gap between the two rows of banks, draws M7 pairs over the entry RAMs and runs the testhold stage
+(DR-20); its run layout_tenth (runs/layout_tenth.rst) is routed, and its sign-off had not finished when
+this was written, so the table still shows layout_ninth. The last full sign-off
 run is part of runs/layout_ninth.rst, which built the row floorplan from an empty build folder and ran
 three routing passes. Its verdict is SIGNOFF OPEN (21 checks pass, 7 open, every open item in
 signoff/pending). The block is **not signed off**. The final netlist is equivalent to the RTL and passes
@@ -172,7 +175,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 
 `NUM_THREADS` (default 8) sets the flow's threads, and runs repeat exactly only at a fixed count. A stage
 runs again when the content of its inputs changes, the routing stage also when `FLOW_DROUTE_ITERATIONS` changes, and the `reroute` stage when `FLOW_REROUTE_ROWS` or `FLOW_REROUTE_DEADLINE` changes. `FLOW_ROUTE_REPAIR=0` leaves out the repair after
-global routing, and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of f362db2, `.ci/run` (`make check`) passed in 22.9 minutes (1,373 s) on this machine
+global routing, `FLOW_ROUTE_HOLD=1` adds hold repair to it (off by default, runs/layout_tenth.rst), and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of f362db2, `.ci/run` (`make check`) passed in 22.9 minutes (1,373 s) on this machine
 with an empty `HOME` (4 passed, 0 failed), over the 20 minutes aimed at, and its placement of the row
 floorplan reproduced the trial's (52,343 cells, WNS -6.71 ps, TNS -18.05 ps, 22,511 um2).
 

@@ -3,7 +3,7 @@ Tenth layout: a gap between the bank rows, M7 over the entry RAMs, test-mode hol
 
 This run changed the floorplan and the grid where :doc:`layout_ninth` had shown the causes of its misses,
 and carried the testhold stage through routing. It was built in a build folder of its own, from synthesis,
-with the flow of the branch merged after it::
+with the flow of commit 3674324::
 
     make route NUM_THREADS=14 FLOW_ROUTE_REPAIR=1 FLOW_DROUTE_ITERATIONS=2
 
@@ -194,3 +194,51 @@ Three passes (``FLOW_DROUTE_ITERATIONS=2``) took 85 minutes at fourteen threads,
 Routed wire is 1.471 m (layout_ninth 1.461 m). The third pass added violations, so this global route's
 overflow (7,994 against 4,549) reaches the router: the layout routes worse than layout_ninth at every pass,
 and what the gap gained over chunk 3 the north-west corner lost.
+
+Final database and sign-off
+---------------------------
+
+``make -j 4 gds views`` wrote the final database, GDS and views; the flow's extraction at SS gave setup
+-105.0 ps, TNS -17.3 ns, and hold -78.1 ps (layout_ninth -187.3 ps, -143.7 ns, -158.5 ps). The project's
+own checks on the final netlist and layout (``scripts/run_checks.sh sim-reset sim-scan-final
+check-layout check-resets layout-image``, 9.7 minutes beside the sign-off run): reset check and scan shift
+through all 16 chains pass, the reset structure check passes, and the layout check fails 4 of 18 items,
+as before: ``core_clk`` skew 230.5 ps slow and 170.4 ps fast against 107.1, insertion delay 713.4 ps slow
+and 473.5 ps fast against 450 (SLVT 3.27% of cells).
+
+``signoff run signoff/l1d_store.toml --out build/signoff/full --record -j 8`` (signoff 1.6d) on this
+run's final database, the items read when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout_tenth
+     - layout_ninth
+   * - setup, SS
+     - -105.0 ps, 707 of 19,786 endpoints, 17.3 ns
+     - -187.3 ps, 3,824, 143.7 ns
+   * - hold, SS / TT / FF (all three modes)
+     - -78.1 / -90.2 / -101.1 ps; 54 / 230 / 555 endpoints
+     - -158.5 / -172.2 / -188.0 ps; 80 / 144 / 284
+   * - removal from ``fabric_rst_n`` in capture and shift
+     - not among the misses
+     - -125.2 ps
+   * - slew, SS
+     - 402 pins, worst 646.5 ps at ``place22696/A``
+     - 515 pins, 624.3 ps
+   * - static IR drop
+     - 6.37% VDD at lane 5, 4.91% VSS at lane 4
+     - 5.46%, 4.49%
+   * - LVS shorts
+     - 700
+     - 732
+   * - design rules (80 windows)
+     - markers in 17 judged rules, mostly in the north-west corner
+     - 15 of 18
+
+Setup and hold improved by about 80 ps each. Removal from ``fabric_rst_n`` no longer misses, which the
+testhold stage did. The worst hold paths now end at load pipe 0's stage-4 registers, from
+``ld0_data[112]`` through the scan input at TT and FF. The IR drop grew: the lanes' own M7 pairs did
+not help, and the row moved 2.16 um further from the assumed bump plan's last row of VDD pads (y 175 um);
+the drop is at the lanes' middle, y 195.4 um.

@@ -10,10 +10,10 @@ lane RAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run layout_ninth (metals M3 to M7, macro outlines in black), drawn
+The picture is the routed layout of run layout_tenth (metals M3 to M7, macro outlines in black), drawn
 from its GDS by `make layout-image`: the row floorplan (DR-19), with the entry RAMs in one row along the
-north edge over the banks. It is not clean: three passes of detailed routing left 17,919 violations, 106
-of them M6 shorts (runs/layout_ninth.rst).
+north edge over the banks, and the two rows of banks 4.32 um apart (DR-20). It is not clean: three passes
+of detailed routing left 31,445 violations, 305 of them M6 shorts (runs/layout_tenth.rst).
 
 ## RTL freeze
 
@@ -31,32 +31,30 @@ failing test, and coverage runs in CI.
 
 ## Targets
 
-Figures come from the flow of commit b9e71e4 (row floorplan) and the runs named. The flow now also keeps a
-gap between the two rows of banks, draws M7 pairs over the entry RAMs and runs the testhold stage
-(DR-20); its run layout_tenth (runs/layout_tenth.rst) is routed, and its sign-off had not finished when
-this was written, so the table still shows layout_ninth. The last full sign-off
-run is part of runs/layout_ninth.rst, which built the row floorplan from an empty build folder and ran
-three routing passes. Its verdict is SIGNOFF OPEN (21 checks pass, 7 open, every open item in
-signoff/pending). The block is **not signed off**. The final netlist is equivalent to the RTL and passes
-every gate-level run; routing, timing, clock slew, port skew and IR drop are open.
+Figures come from the flow of commit 3674324 (row floorplan with a gap between the bank rows, M7 over the
+entry RAMs, the testhold stage) and the runs named. The last full sign-off run is part of
+runs/layout_tenth.rst, which built that flow from synthesis in a build folder of its own and ran three
+routing passes. Its verdict had not been printed when this was written. The block is **not signed off**. Setup, hold and
+removal improved over layout_ninth, routing and IR drop got worse; routing, timing, slew, clock slew,
+port skew and IR drop are open.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -187.3 ps at SS (3,824 endpoints, 143.7 ns in all) | layout_ninth |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -105.0 ps at SS (707 endpoints, 17.3 ns in all; layout_ninth -187.3 ps) | layout_tenth |
 | fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction of layout_fifth; not read again) | layout_fifth |
-| hold, also at FF | no violation | -158.5 ps at SS, -188.0 ps at FF; removal -125.2 ps in capture and shift from `fabric_rst_n` | layout_ninth |
+| hold, also at FF | no violation | -78.1 ps at SS, -101.1 ps at FF (555 endpoints); removal from `fabric_rst_n` met (layout_ninth -125.2 ps) | layout_tenth |
 | equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_ninth |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
-| starting utilization | 56% | 56.0%; 63.6% routed (check-layout) | `make check-layout`, layout_ninth |
-| SLVT share | at most 25% of cells | 2.47% of cells, 2.22% of area | `make check-layout`, layout_ninth |
+| starting utilization | 56% | 56.0%; 63.8% routed (check-layout) | `make check-layout`, layout_tenth |
+| SLVT share | at most 25% of cells | 3.27% of cells, 2.88% of area | `make check-layout`, layout_tenth |
 | clock-pin slew at TT | 60 ps (sign-off) | 220.1 ps, 95 of 8,718 pins over | layout_ninth |
 | port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 72.2 ps, 4 of 1,504 over at SS | layout_ninth |
-| clock skew, `core_clk` | 10% of the period (plan) | 192.0 ps slow, 157.5 ps fast (placement parasitics) | `make check-layout`, layout_ninth |
-| insertion delay | 450 ps (plan) | 679.6 ps slow, 436.1 ps fast (placement parasitics) | `make check-layout`, layout_ninth |
+| clock skew, `core_clk` | 10% of the period (plan) | 230.5 ps slow, 170.4 ps fast (final database) | `make check-layout`, layout_tenth |
+| insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database) | `make check-layout`, layout_tenth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 17,919 router violations after three passes; 17,655 markers and 2,744 shorts by the routing check; 732 LVS shorts; DRC markers in 15 of 18 rules | layout_ninth |
-| static IR drop | within 3% per rail | 5.46% VDD, 4.49% VSS, at the entry RAM row | layout_ninth |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 31,445 router violations after three passes (layout_ninth 17,919); routing check not yet read; 700 LVS shorts; DRC markers in 17 judged rules | layout_tenth |
+| static IR drop | within 3% per rail | 6.37% VDD, 4.91% VSS, at the entry RAM row (layout_ninth 5.46%, 4.49%) | layout_tenth |
 | power | (none) | 159.9 mW at the workload's activity | layout_ninth |
 | sustained store rate | 2.0 stores a cycle | 2.00 | layout_ninth (bench) |
 | coverage | 90% of lines and branches | 100% and 100% | layout_ninth |
@@ -81,9 +79,9 @@ Closed:
 - the project's own checks: four-state reset simulation, scan shift through all 16 chains, the reset
   structure check, the layout check, and the cycle-exact comparison against 690b5d3
   (runs/compare_base.rst). Each was seen to fail on a bad input;
-- six full `signoff run`s with `--record` (runs/signoff_first.rst, runs/signoff_third.rst,
-  runs/signoff_fourth.rst, runs/layout_fifth.rst, runs/layout_sixth.rst, runs/layout_ninth.rst); every
-  open item of the last one stands in signoff/pending;
+- seven full `signoff run`s with `--record` (runs/signoff_first.rst, runs/signoff_third.rst,
+  runs/signoff_fourth.rst, runs/layout_fifth.rst, runs/layout_sixth.rst, runs/layout_ninth.rst,
+  runs/layout_tenth.rst); every open item of the last one stands in signoff/pending;
 - `make signoff` of the base from a clean checkout of cabff07: 4 hours 47 minutes at 14 threads with
   four routing passes, 65 minutes of it sign-off (runs/layout_fifth.rst). It reproduced layout_fourth up
   to the first routing pass;
@@ -97,25 +95,31 @@ Closed:
 
 Open:
 
-- routing on the row floorplan: layout_ninth (flow of b9e71e4, runs/layout_ninth.rst), rebuilt from an
-  empty build folder, ran three passes, 55,054 then 19,305 then 17,919 violations, 106 of them M6 shorts;
-  layout_eighth (1432f5c) had reached 14,973 and 72 on the same floorplan without repair after global
-  routing. The later rows of the router's schedule (`make reroute`) have not run on either. The global
-  route overflows 4,549 gcells, nearly all horizontal, in the north-west corner and in the channel
-  between bank chunks 2 and 3, which the L2 ports' nets and the pins of two chunks share, with only M6
-  running west to east over the banks;
-- repair after global routing: design-rule and setup repair now run outside an incremental global route
-  in 11 minutes (setup -252.2 to -148.1 ps at SS); hold repair there reroutes the whole grid for every
-  buffer and does not finish, so the flow leaves it out, and the flow's final extraction of layout_ninth
-  misses hold by up to 158.5 ps, behind a clock leaf of load pipe 1 that routing stretched to 279 ps;
+- routing on the row floorplan: layout_tenth (runs/layout_tenth.rst) kept the rows of banks 4.32 um
+  apart (DR-20). Its global route overflowed 7,994 gcells against layout_ninth's 4,549: a quarter less over
+  chunk 3 (1,970 against 2,576), and twice as much in the north-west corner (4,662 against 2,076). Three
+  routing passes left 64,903, 30,058 and 31,445 violations (305 M6 shorts), against layout_ninth's 55,054,
+  19,305 and 17,919 (106). The corner's nets are local, and half of its 1,949 hold buffers delay store
+  port inputs: the ports' minimum input delay counts from a reference register's clock pin, and the 5%
+  derates on some 570 ps of clock on both sides, with no common-path credit, ask some 60 ps of each store
+  input (a minimum path through `st0_data[5]`: reference at 500.4 ps early, capture at 566.2 ps late).
+  A shorter tree is the remedy and has not been tried. A trial with the entry RAM row back at y 179.28 um
+  overflowed 11,603 (three threads, not comparable one for one). The later rows of the router's schedule
+  (`make reroute`) have not run on the row floorplan;
+- repair after global routing: design-rule and setup repair run outside an incremental global route
+  (layout_tenth: setup -188.2 to -121.1 ps at SS, TNS -66.4 to -4.5 ns, in 15 minutes). Hold repair there
+  now prices changed nets by placement over the global route's parasitics read back from SPEF, so it no
+  longer calls the global router for each buffer; on layout_tenth's global route it found 1,368 endpoints,
+  took them to -99.4 ps with 4,156 buffers (5% of the cells) and stopped at its bound (RSZ-0060), so it
+  is off unless `FLOW_ROUTE_HOLD=1`. Hold misses after routing sit behind clock branches that cross the
+  array: layout_ninth's worst ran through one net of load pipe 1's stage-4 tree from the channel between
+  chunks 2 and 3 to leaves west of the array, 229.8 ps on one stage. A tree that keeps each clock net on
+  one side of the array has not been tried;
 - the entry RAM lanes' clock taps: the bound on the first tap ran in layout_ninth and changed nothing for
   the lanes, since no leaf near lanes 5 to 7 has a driver within 50 um; they arrive 73 ps later at global
   route than with placement parasitics. A repeater of their own near the lanes has not been tried;
-- test-mode removal from `fabric_rst_n`: a probe on layout_ninth's tree found 26 endpoints failing,
-  worst -177.8 ps at SS, and capture-mode hold repair cleared them with 206 buffers. The flow's new
-  `testhold` stage does that repair after the tree; on layout_ninth's tree it ran through global routing,
-  which then overflowed 6,484 gcells against 4,549 and showed setup -379.4 ps before repair (-252.2
-  without), and it has not been routed;
+- test-mode removal from `fabric_rst_n`: the `testhold` stage repaired it after layout_tenth's tree (25
+  endpoints, -296.0 ps at SS, 89 buffers, +104.3 ps after); at that layout's sign-off, it is no longer among the misses;
 - routing, missed on three layouts of the column floorplan. One routing pass left 244,408 violations on
   layout_second, 206,767 on layout_third and 93,689 on layout_fourth; on the same global route six passes
   left 22,030 (layout_sixth), and thirteen further passes of the new `reroute` stage, one at a time on
@@ -128,19 +132,20 @@ Open:
   therefore puts the entry RAMs in one row over the array (DR-19): its global route after the clock tree
   overflows 2,872 gcells against 47,157, with a tenth less wire, and its first routing pass left 49,950
   violations against 93,689 (a trial; the passes after the first have not run);
-- timing at sign-off of layout_ninth: setup -187.3 ps at SS (3,824 endpoints), hold -158.5 ps at SS and
-  -188.0 ps at FF behind load pipe 1's stage-4 clock leaves, removal -125.2 ps from `fabric_rst_n` in
-  capture and shift; no timing repair runs on the routed database yet;
-- the clock tree against sign-off's clock-pin slew (220.1 ps against 60 at TT, 95 pins, on layout_ninth;
-  335.3 ps and 1,674 pins on the columns) and port-register skew (72.2 ps against 53.6, 4 registers), and
-  the layout check's skew (192.0 ps) and insertion delay (679.6 ps). On the column floorplan, each
+- timing at sign-off of layout_tenth: setup -105.0 ps at SS (707 endpoints, 17.3 ns), hold -78.1 ps at SS, -90.2 ps at TT and -101.1 ps at FF (54, 230 and 555 endpoints) behind load pipe 0's stage-4 clock leaves; layout_ninth's was setup -187.3 ps and hold
+  -158.5 ps at SS, -188.0 ps at FF. No timing repair runs on the routed database yet;
+- the clock tree against sign-off's clock-pin slew (not yet read when this was written on layout_tenth; 220.1 ps and 95 pins on
+  layout_ninth; 335.3 ps and 1,674 pins on the columns) and port-register skew (not yet read), and
+  the layout check's skew (230.5 ps slow, 170.4 ps fast) and insertion delay (713.4 ps slow, 473.5 ps
+  fast) on layout_tenth's final database. On the column floorplan, each
   entry row's clock gate drives registers 150 um apart; a trial that clones such gates
   (runs/cts_split.rst) cut the clock pins over 60 ps at placement parasitics from 1,201 to 168, the hold
   buffers by 2,001 and the global route's hold miss from -359.5 to -107.8 ps, but setup TNS at global
   route grew from -537.1 to -882.6 ns. Cloning only the gates outside the entry table gave -127.2 ps of
   hold and -810.0 ns of setup TNS at global route, so the flow uses neither;
-- static IR drop: 5.46% on VDD and 4.49% on VSS at the entry RAM row of layout_ninth, against 3%; the grid
-  has not been redrawn for the row floorplan;
+- static IR drop: 6.37% on VDD at lane 5 and 4.91% on VSS at lane 4 on layout_tenth, against 3%, with M7 pairs of the entry RAMs' own every 5.4 um
+  (layout_ninth 5.46% VDD at lane 5, 4.49% VSS). The assumed bump plan's last row of VDD pads stands at
+  y 175 um, below the entry RAM row;
 - the snoop-hold ECO's sign-off: it was routed on layout_fourth with one pass (95,466 router
   violations), and no full sign-off run of the ECO has been made. Its script now keeps the base's wires
   and routes only the nets that the patch touched (doc/eco.rst); that version has not run;

@@ -203,7 +203,7 @@ Final database and sign-off
 own checks on the final netlist and layout (``scripts/run_checks.sh sim-reset sim-scan-final
 check-layout check-resets layout-image``, 9.7 minutes beside the sign-off run): reset check and scan shift
 through all 16 chains pass, the reset structure check passes, and the layout check fails 4 of 18 items,
-as before: ``core_clk`` skew 230.5 ps slow and 170.4 ps fast against 107.1, insertion delay 713.4 ps slow
+as before (placement parasitics on the final database): ``core_clk`` skew 230.5 ps slow and 170.4 ps fast against 107.1, insertion delay 713.4 ps slow
 and 473.5 ps fast against 450 (SLVT 3.27% of cells).
 
 ``signoff run signoff/l1d_store.toml --out build/signoff/full --record -j 8`` (signoff 1.6d) on this
@@ -242,3 +242,14 @@ testhold stage did. The worst hold paths now end at load pipe 0's stage-4 regist
 ``ld0_data[112]`` through the scan input at TT and FF. The IR drop grew: the lanes' own M7 pairs did
 not help, and the row moved 2.16 um further from the assumed bump plan's last row of VDD pads (y 175 um);
 the drop is at the lanes' middle, y 195.4 um.
+
+What the next layout takes
+--------------------------
+
+- A shorter tree, or port budgets that credit the common clock path, so that the store ports stop
+  filling the north-west corner with hold chains; the corner is now the larger part of the overflow.
+- A tree stage that keeps each clock net on one side of the array, against the stretched branches
+  behind the remaining hold misses.
+- The entry RAM row back inside the core at y 179.28 um (nearer the last row of VDD pads); the M7 pairs
+  over the lanes stay until a run shows them useless on their own.
+- The bank-row gap kept: it took a quarter off the overflow over chunk 3.

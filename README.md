@@ -50,8 +50,8 @@ port skew and IR drop are open.
 | SLVT share | at most 25% of cells | 3.27% of cells, 2.88% of area | `make check-layout`, layout_tenth |
 | clock-pin slew at TT | 60 ps (sign-off) | 220.1 ps, 95 of 8,718 pins over | layout_ninth |
 | port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 72.2 ps, 4 of 1,504 over at SS | layout_ninth |
-| clock skew, `core_clk` | 10% of the period (plan) | 230.5 ps slow, 170.4 ps fast (final database) | `make check-layout`, layout_tenth |
-| insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database) | `make check-layout`, layout_tenth |
+| clock skew, `core_clk` | 10% of the period (plan) | 230.5 ps slow, 170.4 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
+| insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
 | routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 31,445 router violations after three passes (layout_ninth 17,919); routing check not yet read; 700 LVS shorts; DRC markers in 17 judged rules | layout_tenth |
 | static IR drop | within 3% per rail | 6.37% VDD, 4.91% VSS, at the entry RAM row (layout_ninth 5.46%, 4.49%) | layout_tenth |
@@ -137,7 +137,7 @@ Open:
 - the clock tree against sign-off's clock-pin slew (not yet read when this was written on layout_tenth; 220.1 ps and 95 pins on
   layout_ninth; 335.3 ps and 1,674 pins on the columns) and port-register skew (not yet read), and
   the layout check's skew (230.5 ps slow, 170.4 ps fast) and insertion delay (713.4 ps slow, 473.5 ps
-  fast) on layout_tenth's final database. On the column floorplan, each
+  fast) on layout_tenth's final database with placement parasitics. On the column floorplan, each
   entry row's clock gate drives registers 150 um apart; a trial that clones such gates
   (runs/cts_split.rst) cut the clock pins over 60 ps at placement parasitics from 1,201 to 168, the hold
   buffers by 2,001 and the global route's hold miss from -359.5 to -107.8 ps, but setup TNS at global

@@ -230,6 +230,12 @@ run's final database, the items read when this record was written:
    * - static IR drop
      - 6.37% VDD at lane 5, 4.91% VSS at lane 4
      - 5.46%, 4.49%
+   * - clock-pin slew, TT
+     - 124.8 ps, 88 of 8,718 pins
+     - 220.1 ps, 95
+   * - port registers from the mean arrival, SS
+     - 95.1 ps, 198 of 1,506
+     - 72.2 ps, 4
    * - LVS shorts
      - 700
      - 732
@@ -237,11 +243,15 @@ run's final database, the items read when this record was written:
      - markers in 17 judged rules, mostly in the north-west corner
      - 15 of 18
 
-Setup and hold improved by about 80 ps each. Removal from ``fabric_rst_n`` no longer misses, which the
+The routing check (router markers, shorts and opens) and the verdict had not been printed after 73
+minutes of the run, when the session had to land; 24 of 25 groups had reported, 17 passing and 7 open
+(lvs, electrical, slack, ir, drc, clocks, and routing still running), and runs/signoff.csv was not yet
+written by ``--record``. Setup and hold improved by about 80 ps each. Removal from ``fabric_rst_n`` no longer misses, which the
 testhold stage did. The worst hold paths now end at load pipe 0's stage-4 registers, from
 ``ld0_data[112]`` through the scan input at TT and FF. The IR drop grew: the lanes' own M7 pairs did
 not help, and the row moved 2.16 um further from the assumed bump plan's last row of VDD pads (y 175 um);
-the drop is at the lanes' middle, y 195.4 um.
+the drop is at the lanes' middle, y 195.4 um. Clock-pin slew improved and port-register skew got worse
+(``ld0_data`` registers early, load pipe 0's stage-4 registers late against the mean).
 
 What the next layout takes
 --------------------------

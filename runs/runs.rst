@@ -334,9 +334,9 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 42
      - gap between the bank rows, M7 over the entry RAMs, testhold, three routing passes, sign-off
      - 52,343
-     - -44.5 after the tree; -121.1 at global route (repaired); -105.0 at the flow's extraction (sign-off not yet read)
+     - -44.5 after the tree; -121.1 at global route (repaired); -105.0 at the flow's extraction and at sign-off
      - -17.3 (flow extraction)
-     - -78.1 ps at SS (flow extraction), 7,746 buffers at the tree
+     - -78.1 ps at SS, -101.1 ps at FF (sign-off), 7,746 buffers at the tree
      - 7,994
      - 31,445 after pass 2
      - 23,474 (tree)

@@ -48,8 +48,8 @@ port skew and IR drop are open.
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
 | starting utilization | 56% | 56.0%; 63.8% routed (check-layout) | `make check-layout`, layout_tenth |
 | SLVT share | at most 25% of cells | 3.27% of cells, 2.88% of area | `make check-layout`, layout_tenth |
-| clock-pin slew at TT | 60 ps (sign-off) | 220.1 ps, 95 of 8,718 pins over | layout_ninth |
-| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 72.2 ps, 4 of 1,504 over at SS | layout_ninth |
+| clock-pin slew at TT | 60 ps (sign-off) | 124.8 ps, 88 of 8,718 pins over (layout_ninth 220.1 ps, 95) | layout_tenth |
+| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 95.1 ps, 198 of 1,506 over at SS (layout_ninth 72.2 ps, 4) | layout_tenth |
 | clock skew, `core_clk` | 10% of the period (plan) | 230.5 ps slow, 170.4 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
 | insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
@@ -134,8 +134,8 @@ Open:
   violations against 93,689 (a trial; the passes after the first have not run);
 - timing at sign-off of layout_tenth: setup -105.0 ps at SS (707 endpoints, 17.3 ns), hold -78.1 ps at SS, -90.2 ps at TT and -101.1 ps at FF (54, 230 and 555 endpoints) behind load pipe 0's stage-4 clock leaves; layout_ninth's was setup -187.3 ps and hold
   -158.5 ps at SS, -188.0 ps at FF. No timing repair runs on the routed database yet;
-- the clock tree against sign-off's clock-pin slew (not yet read when this was written on layout_tenth; 220.1 ps and 95 pins on
-  layout_ninth; 335.3 ps and 1,674 pins on the columns) and port-register skew (not yet read), and
+- the clock tree against sign-off's clock-pin slew (124.8 ps against 60 at TT, 88 pins, on layout_tenth; 220.1 ps and 95 pins on
+  layout_ninth; 335.3 ps and 1,674 pins on the columns) and port-register skew (95.1 ps against 53.6 at SS, 198 registers; layout_ninth 72.2 ps, 4), and
   the layout check's skew (230.5 ps slow, 170.4 ps fast) and insertion delay (713.4 ps slow, 473.5 ps
   fast) on layout_tenth's final database with placement parasitics. On the column floorplan, each
   entry row's clock gate drives registers 150 um apart; a trial that clones such gates

@@ -244,8 +244,8 @@ run's final database, the items read when this record was written:
      - 15 of 18
 
 The routing check (router markers, shorts and opens) and the verdict had not been printed after 73
-minutes of the run, when the session had to land; 24 of 25 groups had reported, 17 passing and 7 open
-(lvs, electrical, slack, ir, drc, clocks, and routing still running), and runs/signoff.csv was not yet
+minutes of the run, when the session had to land; 25 groups had reported, 19 passing and 6 open
+(lvs, electrical, slack, ir, drc, clocks), and the rest, the routing check among them, were still running, and runs/signoff.csv was not yet
 written by ``--record``. Setup and hold improved by about 80 ps each. Removal from ``fabric_rst_n`` no longer misses, which the
 testhold stage did. The worst hold paths now end at load pipe 0's stage-4 registers, from
 ``ld0_data[112]`` through the scan input at TT and FF. The IR drop grew: the lanes' own M7 pairs did

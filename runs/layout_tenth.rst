@@ -243,10 +243,21 @@ run's final database, the items read when this record was written:
      - markers in 17 judged rules, mostly in the north-west corner
      - 15 of 18
 
-The routing check (router markers, shorts and opens) and the verdict had not been printed after 73
-minutes of the run, when the session had to land; 25 groups had reported, 19 passing and 6 open
-(lvs, electrical, slack, ir, drc, clocks), and the rest, the routing check among them, were still running, and runs/signoff.csv was not yet
-written by ``--record``. Setup and hold improved by about 80 ps each. Removal from ``fabric_rst_n`` no longer misses, which the
+The run finished after 74 minutes, after the session had landed, and printed
+``SIGNOFF OPEN l1d_store (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks,
+electrical``. ``--record`` wrote its fourteen figures to runs/signoff.csv. The routing check passed 4 of
+its 40 items (inside, opens, top layer, top supply layer; 0 of 77,670 signal nets open) and failed 36:
+31,117 rule markers and 6,295 shorts, against layout_ninth's 17,655 and 2,744. ::
+
+  OPEN  routing      4 of 40 items passed, 4434 s
+  SIGNOFF OPEN l1d_store (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical
+
+The markers bunch in the north-west corner. Counted in 20 um squares from routing/violations.txt,
+19,977 of the 31,117 stand west of x 40 um and north of y 160 um (layout_ninth 7,659 of 17,655), 12,782
+of them between y 180 and 200 um. That corner holds the store ports, their input registers and part of
+the AHB slave. A count of the routed database west of x 40 um and north of y 170 um finds about 7,300 cells
+covering 62% of the area, 1,756 of them BUFx2 hold buffers. Coverage (100% of lines and branches), mutants, the
+gate-level runs, equivalence and power (160.1 mW) passed. Setup and hold improved by about 80 ps each. Removal from ``fabric_rst_n`` no longer misses, which the
 testhold stage did. The worst hold paths now end at load pipe 0's stage-4 registers, from
 ``ld0_data[112]`` through the scan input at TT and FF. The IR drop grew: the lanes' own M7 pairs did
 not help, and the row moved 2.16 um further from the assumed bump plan's last row of VDD pads (y 175 um);

@@ -34,7 +34,8 @@ failing test, and coverage runs in CI.
 Figures come from the flow of commit 3674324 (row floorplan with a gap between the bank rows, M7 over the
 entry RAMs, the testhold stage) and the runs named. The last full sign-off run is part of
 runs/layout_tenth.rst, which built that flow from synthesis in a build folder of its own and ran three
-routing passes. Its verdict had not been printed when this was written. The block is **not signed off**. Setup, hold and
+routing passes. It ended `SIGNOFF OPEN`, with 20 groups passing and routing, IR drop, DRC, LVS, slack, clocks and
+electrical open. The block is **not signed off**. Setup, hold and
 removal improved over layout_ninth, routing and IR drop got worse; routing, timing, slew, clock slew,
 port skew and IR drop are open.
 
@@ -43,7 +44,7 @@ port skew and IR drop are open.
 | core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -105.0 ps at SS (707 endpoints, 17.3 ns in all; layout_ninth -187.3 ps) | layout_tenth |
 | fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction of layout_fifth; not read again) | layout_fifth |
 | hold, also at FF | no violation | -78.1 ps at SS, -101.1 ps at FF (555 endpoints); removal from `fabric_rst_n` met (layout_ninth -125.2 ps) | layout_tenth |
-| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_ninth |
+| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_tenth |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
 | starting utilization | 56% | 56.0%; 63.8% routed (check-layout) | `make check-layout`, layout_tenth |
@@ -53,12 +54,12 @@ port skew and IR drop are open.
 | clock skew, `core_clk` | 10% of the period (plan) | 230.5 ps slow, 170.4 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
 | insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 31,445 router violations after three passes (layout_ninth 17,919); routing check not yet read; 700 LVS shorts; DRC markers in 17 judged rules | layout_tenth |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 31,445 router violations after three passes (layout_ninth 17,919); routing check 31,117 rule markers and 6,295 shorts, no open net; 700 LVS shorts; DRC markers in 17 judged rules | layout_tenth |
 | static IR drop | within 3% per rail | 6.37% VDD, 4.91% VSS, at the entry RAM row (layout_ninth 5.46%, 4.49%) | layout_tenth |
-| power | (none) | 159.9 mW at the workload's activity | layout_ninth |
+| power | (none) | 160.1 mW at the workload's activity | layout_tenth |
 | sustained store rate | 2.0 stores a cycle | 2.00 | layout_ninth (bench) |
-| coverage | 90% of lines and branches | 100% and 100% | layout_ninth |
-| mutants | signoff's bars | pass (one control mutant survives, 94) | layout_ninth |
+| coverage | 90% of lines and branches | 100% and 100% | layout_tenth |
+| mutants | signoff's bars | pass (one control mutant survives, 94) | layout_tenth |
 | ECO cells | at most 300 added or moved | 183 cells added (2 flops), none moved, 73 dead gates swept (`eco_cells` = 183 by the frozen check) | runs/eco_trial.rst |
 
 Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
@@ -99,7 +100,8 @@ Open:
   apart (DR-20). Its global route overflowed 7,994 gcells against layout_ninth's 4,549: a quarter less over
   chunk 3 (1,970 against 2,576), and twice as much in the north-west corner (4,662 against 2,076). Three
   routing passes left 64,903, 30,058 and 31,445 violations (305 M6 shorts), against layout_ninth's 55,054,
-  19,305 and 17,919 (106). The corner's nets are local, and half of its 1,949 hold buffers delay store
+  19,305 and 17,919 (106). The routing check counted 31,117 rule markers and 6,295 shorts, 19,977 of the
+  markers west of x 40 um and north of y 160 um. The corner's nets are local, and half of its 1,949 hold buffers delay store
   port inputs: the ports' minimum input delay counts from a reference register's clock pin, and the 5%
   derates on some 570 ps of clock on both sides, with no common-path credit, ask some 60 ps of each store
   input (a minimum path through `st0_data[5]`: reference at 500.4 ps early, capture at 566.2 ps late).

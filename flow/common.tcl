@@ -23,6 +23,19 @@ proc read_libraries {{corners {slow}}} {
   }
 }
 
+# HOLD REPAIR
+# The platform bars the kit's hold buffers with the other weak cells, so hold repair took BUFx2, about
+# 18 ps at the fast corner. The tree stage of layout_tenth inserted 7,746 of them, 1,756 in the north-west
+# corner, where two thirds of its routing violations stood. Hold repair alone may use HB4xp67, which
+# gives twice the delay for its area, and the cells are barred again for every later repair.
+proc repair_hold {margin args} {
+  set hold_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
+  unset_dont_use $hold_cells
+  catch {repair_timing -hold -hold_margin $margin {*}$args} message options
+  set_dont_use $hold_cells
+  return -options $options $message
+}
+
 proc stage_file {stage name} {
   global build_dir
   file mkdir $build_dir/$stage

@@ -443,7 +443,7 @@ estimate_parasitics -placement
 puts "repair from [clock format [clock seconds] -format %T]"
 repair_design
 repair_timing -setup -repair_tns 20 -max_iterations 300
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 puts "repair done at [clock format [clock seconds] -format %T]"

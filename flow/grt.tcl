@@ -77,9 +77,10 @@ if {![info exists ::env(FLOW_ROUTE_REPAIR)] || $::env(FLOW_ROUTE_REPAIR)} {
   # global routes. On layout_ninth's global-route database this repaired 962 endpoints with 2,036
   # buffers in 6 minutes (scripts/probes/grt_repair.tcl, step hold_spef). On layout_tenth's it found
   # 1,368 endpoints (TNS -36.3 ns), took them to -99.4 ps with 4,156 buffers (5% of the cells) and then
-  # stopped the stage with RSZ-0060 at the buffer bound, so the repair is left out unless
-  # FLOW_ROUTE_HOLD=1, and a bound reached no longer stops the stage.
-  if {[info exists ::env(FLOW_ROUTE_HOLD)] && $::env(FLOW_ROUTE_HOLD)} {
+  # stopped the stage with RSZ-0060 at the buffer bound. The hold buffer is now HB4xp67, with about
+  # twice the delay of BUFx2, so the repair runs unless FLOW_ROUTE_HOLD=0, and a bound reached no
+  # longer stops the stage.
+  if {![info exists ::env(FLOW_ROUTE_HOLD)] || $::env(FLOW_ROUTE_HOLD)} {
     puts "hold repair from [clock format [clock seconds] -format %T]"
     set spef [stage_file grt global.spef]
     estimate_parasitics -global_routing -spef_file $spef
@@ -88,7 +89,7 @@ if {![info exists ::env(FLOW_ROUTE_REPAIR)] || $::env(FLOW_ROUTE_REPAIR)} {
     foreach corner {slow fast} {
       read_spef -corner $corner [file rootname $spef]_$corner.spef
     }
-    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
+    if {[catch {repair_hold $hold_margin -max_buffer_percent 5} message]} {
       puts "hold repair stopped: $message"
     }
     legalize_rerouted congestion_hold.rpt

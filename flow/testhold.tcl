@@ -42,7 +42,7 @@ proc removal_report {label} {
 
 removal_report "before repair"
 puts "repair from [clock format [clock seconds] -format %T]"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 puts "repair done at [clock format [clock seconds] -format %T]"

@@ -92,7 +92,13 @@ if {![info exists ::env(FLOW_ROUTE_REPAIR)] || $::env(FLOW_ROUTE_REPAIR)} {
     if {[catch {repair_hold $hold_margin -max_buffer_percent 5} message]} {
       puts "hold repair stopped: $message"
     }
-    legalize_rerouted congestion_hold.rpt
+    # In layout_eleventh the legalization inside an incremental global route after this repair stopped
+    # the stage with a segmentation fault in GlobalRouter::addDirtyNet, called from the detailed
+    # placer, so the hold buffers are legalized alone and the whole design is routed again.
+    detailed_placement
+    check_placement
+    global_route -allow_congestion -congestion_iterations 10 -congestion_report_file [stage_file grt congestion_hold.rpt]
+    estimate_parasitics -global_routing
     foreach corner {slow fast} {
       file delete [file rootname $spef]_$corner.spef
     }

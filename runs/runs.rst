@@ -340,10 +340,22 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 7,994
      - 31,445 after pass 2
      - 23,474 (tree)
+   * - :doc:`layout_eleventh`
+     - 99e661d
+     - 42
+     - HB4xp67 as the hold buffer, hold repair after global routing (first attempt stopped by a crash)
+     - 52,343
+     - -46.5 after the tree; -110.3 at global route (repaired)
+     - -16.6 (global route)
+     - -195.9 ps at global route before repair, 3,171 buffers at the tree
+     - 2,910
+     - \-
+     - 23,231 (tree)
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it
-decided only what the next run must change.
+decided only what the next run must change. Nor are the variants of :doc:`tree_trials`, which stopped before
+the tree stage's repair.
 
 The run place_ownership has no record of its own. Its worst path was the ownership request scan
 (``own_req_line``), which the RTL then took apart, and it is described in the record of the final placement.

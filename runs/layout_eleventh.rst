@@ -1,0 +1,100 @@
+Eleventh layout: the kit's hold buffer
+======================================
+
+:doc:`layout_tenth` left two thirds of its routing violations in the north-west corner, where the store
+ports, their input registers and 1,756 BUFx2 hold buffers stand. The platform bars the kit's hold
+buffers (``HB1xp67`` to ``HB4xp67``) with its other weak cells, so the resizer's hold buffer was
+``BUFx2_ASAP7_75t_R``, about 18 ps at FF. This run changed only that. It used the flow of commit 293111a,
+from the floorplan on (synthesis was unchanged), in a build folder of its own::
+
+    make route NUM_THREADS=14 FLOW_ROUTE_REPAIR=1 FLOW_DROUTE_ITERATIONS=2
+
+Changes to the flow
+-------------------
+
+- ``flow/common.tcl``: ``repair_hold`` lifts the bar from ``HB4xp67`` (every threshold voltage) for one
+  ``repair_timing -hold`` and puts it back afterwards, so that no other repair uses the weak cells. The
+  resizer then picks ``HB4xp67_ASAP7_75t_R``, 38 to 45 ps at FF, twice BUFx2's delay per unit of area
+  (``report_buffers``). The tree stage, the testhold stage and the hold repair after global routing call it.
+  On the placed database of layout_ninth, a test of it inserted 503 buffers, all ``HB4xp67_ASAP7_75t_R``,
+  and ``report_buffers`` named ``BUFx2_ASAP7_75t_R`` again after it.
+- ``flow/grt.tcl``: the hold repair after global routing runs by default (``FLOW_ROUTE_HOLD=0`` leaves it
+  out), and its buffer bound no longer stops the stage. After the first attempt of the stage crashed
+  (below), commit 41d15bf legalizes the hold buffers outside an incremental global route and routes the
+  design again.
+
+Placement and clock tree
+------------------------
+
+Placement repeated layout_tenth's exactly (setup -2.85 ps, TNS -3.86 ps at SS, 22,530 um2), as the floorplan
+and placement inputs were unchanged. The tree stage found the same 3,219 hold endpoints as layout_tenth and
+inserted 3,171 hold buffers against 7,746; the standard-cell area after it was 23,231 um2 against 23,474.
+Setup after the tree was -46.5 ps at SS (layout_tenth -44.5), TNS -1.51 ns (-1.38). The testhold stage
+found 177 capture-mode hold endpoints, 25 of them ``fabric_rst_n`` removal misses (worst -295.9 ps at SS),
+and inserted 154 buffers; removal from ``fabric_rst_n`` then had +142.2 ps at SS and +20.0 ps at FF.
+
+Global route
+------------
+
+The global route took 16 minutes and overflowed 2,910 gcells, against layout_tenth's 7,994, with 1.626 m
+of wire (1.677 m). The north-west corner, 7,448 gcells of layout_tenth's overflow west of x 40 um and north
+of y 160 um, now has 50. What remains is M6 over the east banks, 1,716 gcells between x 140 and 160 um,
+most of it over the south row (y 0 to 80 um), where only M6 crosses a bank west to east.
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              417961        258877           61.94%             1 /  0 / 64
+    M4              651734        383167           58.79%             2 /  1 / 642
+    M6              691804        447495           64.69%             4 /  0 / 2134
+    Total          3932805       2450220           62.30%             9 /  5 / 2910
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - layout_tenth
+     - layout_eleventh
+   * - overflow, M2 / M4 / M6
+     - 1,903 / 2,555 / 3,335
+     - 64 / 642 / 2,134
+   * - overflow, all layers
+     - 7,994
+     - 2,910
+   * - wire
+     - 1.677 m
+     - 1.626 m
+   * - hold buffers at the tree
+     - 7,746
+     - 3,171
+
+Repair after global routing
+---------------------------
+
+Design-rule repair inserted 128 buffers on 74 nets in 3 minutes. Before setup repair the worst setup slack
+was -136.6 ps at SS, at ``u_ctrl.u_config.u_destination_gate.u_cell/ENA``, with 3,550 failing endpoints and
+TNS -106.9 ns (layout_tenth -188.2 ps, -66.4 ns). Setup repair took it to -110.3 ps and -16.6 ns on 1,258
+endpoints in 13 minutes (layout_tenth -121.1 ps, -4.5 ns).
+
+Hold before its repair was -195.9 ps at ``u_load0.stage4_entry_word[41]`` (scan input), on 1,134 endpoints
+with TNS -31.6 ns (layout_tenth -114.6 ps, 1,368 endpoints, -36.3 ns). The repair inserted 763 buffers in
+9 minutes, 0.8% of the area, and left -2.6 ps at one entry RAM address pin. The legalization that followed,
+inside an incremental global route as after the setup repair, then stopped the stage::
+
+    [INFO RSZ-0032] Inserted 763 hold buffers.
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+     4# odb::dbInst::setOrient(odb::dbOrientType) in /usr/local/bin/openroad.bin
+     5# dpl::Opendp::updateDbInstLocations() in /usr/local/bin/openroad.bin
+
+The same legalization after the setup repair had passed in this session, and the hold repair had run
+between a write and a read of the global route's parasitics (SPEF), so one of the two left the router in a
+state that the placer's callback could not use; which one was not found. The stage now legalizes the hold buffers on their own and routes the whole
+design again, which costs one more global route, and ran again from its start.
+
+Status
+------
+
+When this part was written, the stage was running again; detailed routing, the views and the sign-off
+of this run had not run.

@@ -182,9 +182,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 
 `NUM_THREADS` (default 8) sets the flow's threads, and runs repeat exactly only at a fixed count. A stage
 runs again when the content of its inputs changes, the routing stage also when `FLOW_DROUTE_ITERATIONS` changes, and the `reroute` stage when `FLOW_REROUTE_ROWS` or `FLOW_REROUTE_DEADLINE` changes. `FLOW_ROUTE_REPAIR=0` leaves out the repair after
-global routing, `FLOW_ROUTE_HOLD=1` adds hold repair to it (off by default, runs/layout_tenth.rst), and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of f362db2, `.ci/run` (`make check`) passed in 22.9 minutes (1,373 s) on this machine
-with an empty `HOME` (4 passed, 0 failed), over the 20 minutes aimed at, and its placement of the row
-floorplan reproduced the trial's (52,343 cells, WNS -6.71 ps, TNS -18.05 ps, 22,511 um2).
+global routing, `FLOW_ROUTE_HOLD=0` leaves the hold repair out of it (runs/layout_eleventh.rst), and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of 41d15bf, `.ci/run` (`make check`) passed in 26.5 minutes (1,589 s) on this machine
+with an empty `HOME` (4 passed, 0 failed), beside a flow run and over the 20 minutes aimed at, and its
+placement reproduced layout_eleventh's (WNS -2.85 ps, TNS -3.86 ps, 22,530 um2).
 
 ## Layout of the repository
 

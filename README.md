@@ -144,7 +144,12 @@ Open:
   (runs/cts_split.rst) cut the clock pins over 60 ps at placement parasitics from 1,201 to 168, the hold
   buffers by 2,001 and the global route's hold miss from -359.5 to -107.8 ps, but setup TNS at global
   route grew from -537.1 to -882.6 ns. Cloning only the gates outside the entry table gave -127.2 ps of
-  hold and -810.0 ns of setup TNS at global route, so the flow uses neither;
+  hold and -810.0 ns of setup TNS at global route, so the flow uses neither. On the row floorplan the
+  load pipes' stage-4 branches, with 272 registers each along the array, take about 243 ps below their
+  gates, and the tree builder delays every other branch by two to ten delay buffers to match them; moving
+  the gates to their registers and two trims of the delay buffers did not shorten the tree by more than
+  some 25 ps (runs/tree_trials.rst). A gate for each row of banks (an RTL change) and a strong buffer at
+  the clock pin, 120 um from the tree's root, have not been tried;
 - static IR drop: 6.37% on VDD at lane 5 and 4.91% on VSS at lane 4 on layout_tenth, against 3%, with M7 pairs of the entry RAMs' own every 5.4 um
   (layout_ninth 5.46% VDD at lane 5, 4.49% VSS). The assumed bump plan's last row of VDD pads stands at
   y 175 um, below the entry RAM row;

@@ -93,8 +93,50 @@ between a write and a read of the global route's parasitics (SPEF), so one of th
 state that the placer's callback could not use; which one was not found. The stage now legalizes the hold buffers on their own and routes the whole
 design again, which costs one more global route, and ran again from its start.
 
+
+Second attempt of the stage
+---------------------------
+
+The stage ran again from its start with commit 41d15bf. Beside the CI run of the same commit, its first
+global route took 24 minutes instead of 16 and gave the same result (2,910 gcells). The repairs repeated
+the first attempt's: 128 design-rule buffers, setup -110.3 ps after its repair, and 763 hold buffers that
+left -2.6 ps. The hold buffers were then legalized alone (up to 36 um of displacement, 1% more
+half-perimeter wire) and the whole design was routed again.
+
+That global route came out worse than the one that the repairs had been judged on. Its congestion report
+sums 5,079 gcells of overflow against 2,991 for the first route, and 1,645 of them stand again in the
+north-west corner, west of x 20 um and north of y 180 um, where the hold repair had put buffers on the
+store port inputs. With its parasitics the worst setup slack at SS was -225.9 ps at ``entry_mask[1116]``
+with TNS -57.6 ns, and hold -82.4 ps at ``u_load1.stage4_entry_word[50]`` (scan input).
+
+.. code-block:: text
+
+    entry_mask[1116]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1495.53 1721.44 -225.91 (VIOLATED)
+    u_load1.stage4_entry_word[50]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  429.46  347.05  -82.41 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the stage
+     - layout_tenth
+     - layout_eleventh
+   * - overflow (congestion report)
+     - 7,994
+     - 5,079
+   * - setup at SS, global route parasitics
+     - -121.1 ps, TNS -4.5 ns
+     - -225.9 ps, TNS -57.6 ns
+   * - hold at SS, global route parasitics
+     - -114.6 ps (no hold repair)
+     - -82.4 ps
+
+Detailed routing started from this database. A third attempt of the stage without the second route
+would have cost another 45 minutes before routing, and was left for a later run.
+
+
 Status
 ------
 
-When this part was written, the stage was running again; detailed routing, the views and the sign-off
-of this run had not run.
+When this part was written, the second of the three routing passes was running; the first had left
+50,852 violations (layout_tenth 64,903, layout_ninth 55,054), with 28.2 GB in use and a peak of 30.6 GB.
+The views and a sign-off run of this layout had not run.

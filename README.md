@@ -34,10 +34,10 @@ failing test, and coverage runs in CI.
 Figures come from the flow of commit 3674324 (row floorplan with a gap between the bank rows, M7 over the
 entry RAMs, the testhold stage) and the runs named. The last full sign-off run is part of
 runs/layout_tenth.rst, which built that flow from synthesis in a build folder of its own and ran three
-routing passes. It ended `SIGNOFF OPEN`, with 20 groups passing and routing, IR drop, DRC, LVS, slack, clocks and
-electrical open. The block is **not signed off**. Setup, hold and
-removal improved over layout_ninth, routing and IR drop got worse; routing, timing, slew, clock slew,
-port skew and IR drop are open.
+routing passes. It ended `SIGNOFF OPEN`, with 20 groups passing and routing, IR drop, DRC, LVS, slack,
+clocks and electrical open. The block is **not signed off**. The flow of 41d15bf (the kit's hold buffer,
+hold repair after global routing) ran as layout_eleventh through detailed routing; its figures are in the
+routing rows below and in runs/layout_eleventh.rst, and it has had no sign-off run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -96,27 +96,29 @@ Closed:
 
 Open:
 
-- routing on the row floorplan: layout_tenth (runs/layout_tenth.rst) kept the rows of banks 4.32 um
-  apart (DR-20). Its global route overflowed 7,994 gcells against layout_ninth's 4,549: a quarter less over
-  chunk 3 (1,970 against 2,576), and twice as much in the north-west corner (4,662 against 2,076). Three
-  routing passes left 64,903, 30,058 and 31,445 violations (305 M6 shorts), against layout_ninth's 55,054,
-  19,305 and 17,919 (106). The routing check counted 31,117 rule markers and 6,295 shorts, 19,977 of the
-  markers west of x 40 um and north of y 160 um. The corner's nets are local, and half of its 1,949 hold buffers delay store
-  port inputs: the ports' minimum input delay counts from a reference register's clock pin, and the 5%
-  derates on some 570 ps of clock on both sides, with no common-path credit, ask some 60 ps of each store
-  input (a minimum path through `st0_data[5]`: reference at 500.4 ps early, capture at 566.2 ps late).
-  A shorter tree is the remedy and has not been tried. A trial with the entry RAM row back at y 179.28 um
-  overflowed 11,603 (three threads, not comparable one for one). The later rows of the router's schedule
-  (`make reroute`) have not run on the row floorplan;
+- routing on the row floorplan. layout_tenth (runs/layout_tenth.rst) kept the rows of banks 4.32 um
+  apart (DR-20) and overflowed 7,994 gcells at global route; its routing check counted 31,117 rule
+  markers and 6,295 shorts, 19,977 of the markers in the north-west corner, where the store ports, their
+  input registers and 1,756 BUFx2 hold buffers stand. In layout_eleventh (runs/layout_eleventh.rst) hold
+  repair takes the kit's HB4xp67 hold buffer: the tree stage inserted 3,171 buffers against 7,746, and the
+  global route overflowed 2,910 gcells (the corner 50 against 7,448). What remains is M6 over the south
+  row of banks in chunk 3 (about 1,700 gcells between x 140 and 160 um). The hold repair after global
+  routing (763 buffers, -195.9 to -2.6 ps) put buffers on the store port inputs again, and the global route
+  after it overflowed 5,079 gcells, 1,645 of them in the corner; setup went to -225.9 ps there. The first
+  routing pass on it left 50,852 violations (layout_tenth 64,903, layout_ninth 55,054). The later rows of
+  the router's schedule (`make reroute`) have not run on the row floorplan;
+- hold at the store ports: their minimum input delay of 0 counts from a reference register's clock pin,
+  and the 5% derates on some 570 ps of clock on both sides, with no common-path credit, ask some 60 ps of
+  each store input (layout_tenth: reference at 500.4 ps early, capture at 566.2 ps late at `st0_data[5]`).
+  The input and store gates of the ingest unit hang below five delay buffers that the whole north half of
+  the tree shares; clocking them earlier within the port-register skew limit has not been tried;
 - repair after global routing: design-rule and setup repair run outside an incremental global route
-  (layout_tenth: setup -188.2 to -121.1 ps at SS, TNS -66.4 to -4.5 ns, in 15 minutes). Hold repair there
-  now prices changed nets by placement over the global route's parasitics read back from SPEF, so it no
-  longer calls the global router for each buffer; on layout_tenth's global route it found 1,368 endpoints,
-  took them to -99.4 ps with 4,156 buffers (5% of the cells) and stopped at its bound (RSZ-0060), so it
-  is off unless `FLOW_ROUTE_HOLD=1`. Hold misses after routing sit behind clock branches that cross the
-  array: layout_ninth's worst ran through one net of load pipe 1's stage-4 tree from the channel between
-  chunks 2 and 3 to leaves west of the array, 229.8 ps on one stage. A tree that keeps each clock net on
-  one side of the array has not been tried;
+  (layout_eleventh: setup -136.6 to -110.3 ps at SS in 16 minutes). The hold repair there prices changed
+  nets by placement over the global route's parasitics read back from SPEF. Its legalization inside an
+  incremental global route crashed the router (segmentation fault in GlobalRouter::addDirtyNet), so the
+  flow legalizes the hold buffers alone and routes the design again, which loses the repaired timing
+  (above). Hold misses after routing sit behind clock branches that cross the array (layout_ninth: one net
+  of load pipe 1's stage-4 tree, 229.8 ps on one stage);
 - the entry RAM lanes' clock taps: the bound on the first tap ran in layout_ninth and changed nothing for
   the lanes, since no leaf near lanes 5 to 7 has a driver within 50 um; they arrive 73 ps later at global
   route than with placement parasitics. A repeater of their own near the lanes has not been tried;
@@ -152,7 +154,8 @@ Open:
   the clock pin, 120 um from the tree's root, have not been tried;
 - static IR drop: 6.37% on VDD at lane 5 and 4.91% on VSS at lane 4 on layout_tenth, against 3%, with M7 pairs of the entry RAMs' own every 5.4 um
   (layout_ninth 5.46% VDD at lane 5, 4.49% VSS). The assumed bump plan's last row of VDD pads stands at
-  y 175 um, below the entry RAM row;
+  y 175 um, below the entry RAM row. A trial with the row back at y 179.28 um overflowed 11,603 gcells at
+  global route (three threads, not comparable one for one);
 - the snoop-hold ECO's sign-off: it was routed on layout_fourth with one pass (95,466 router
   violations), and no full sign-off run of the ECO has been made. Its script now keeps the base's wires
   and routes only the nets that the patch touched (doc/eco.rst); that version has not run;

@@ -134,9 +134,49 @@ Detailed routing started from this database. A third attempt of the stage withou
 would have cost another 45 minutes before routing, and was left for a later run.
 
 
+
+Detailed routing
+----------------
+
+Antenna repair ran first, and three routing passes took 81.6 minutes with 14 threads and a peak of
+35.8 GB. They left 50,852, 15,431 and 14,628 violations, the fewest of the row floorplan after each of
+its passes, with 2,050 shorts, 64 of them on M6, and 1.445 m of wire.
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 14628.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0    678     28    492      9    672     12     89      4     64      0      2
+    eolKeepOut           0   3639      0    923      0   2134      0    432      0     66      0     12
+    [INFO DRT-0267] cpu time = 17:05:37, elapsed time = 01:21:34, memory = 30172.43 (MB), peak = 35848.82 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing
+     - layout_ninth
+     - layout_tenth
+     - layout_eleventh
+   * - violations after passes 1, 2 and 3
+     - 55,054, 19,305, 17,919
+     - 64,903, 30,058, 31,445
+     - 50,852, 15,431, 14,628
+   * - M6 shorts after the last pass
+     - 106
+     - 305
+     - 64
+   * - wire
+     - 1.461 m
+     - 1.471 m
+     - 1.445 m
+
+Counted in 20 um squares from the router's report, the violations now spread over the whole west half,
+where the logic stands, and 3,246 of them lie west of x 40 um and north of y 180 um (layout_tenth's
+sign-off check counted 12,782 there between y 180 and 200 um alone). East of x 100 um, over the array and
+the east strip, there are 531.
+
+
 Status
 ------
 
-When this part was written, the second of the three routing passes was running; the first had left
-50,852 violations (layout_tenth 64,903, layout_ninth 55,054), with 28.2 GB in use and a peak of 30.6 GB.
-The views and a sign-off run of this layout had not run.
+When this part was written, the views and a sign-off run of this layout were running.

@@ -54,7 +54,7 @@ routing rows below and in runs/layout_eleventh.rst, and it has had no sign-off r
 | clock skew, `core_clk` | 10% of the period (plan) | 230.5 ps slow, 170.4 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
 | insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 31,445 router violations after three passes (layout_ninth 17,919); routing check 31,117 rule markers and 6,295 shorts, no open net; 700 LVS shorts; DRC markers in 17 judged rules | layout_tenth |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 14,628 router violations after three passes, 64 M6 shorts (layout_eleventh, not signed off); layout_tenth 31,445, its routing check 31,117 rule markers and 6,295 shorts, no open net, 700 LVS shorts, DRC markers in 17 judged rules | layout_eleventh, layout_tenth |
 | static IR drop | within 3% per rail | 6.37% VDD, 4.91% VSS, at the entry RAM row (layout_ninth 5.46%, 4.49%) | layout_tenth |
 | power | (none) | 160.1 mW at the workload's activity | layout_tenth |
 | sustained store rate | 2.0 stores a cycle | 2.00 | layout_ninth (bench) |
@@ -104,9 +104,10 @@ Open:
   global route overflowed 2,910 gcells (the corner 50 against 7,448). What remains is M6 over the south
   row of banks in chunk 3 (about 1,700 gcells between x 140 and 160 um). The hold repair after global
   routing (763 buffers, -195.9 to -2.6 ps) put buffers on the store port inputs again, and the global route
-  after it overflowed 5,079 gcells, 1,645 of them in the corner; setup went to -225.9 ps there. The first
-  routing pass on it left 50,852 violations (layout_tenth 64,903, layout_ninth 55,054). The later rows of
-  the router's schedule (`make reroute`) have not run on the row floorplan;
+  after it overflowed 5,079 gcells, 1,645 of them in the corner; setup went to -225.9 ps there. Three
+  routing passes on it left 50,852, 15,431 and 14,628 violations, 64 of them M6 shorts (layout_tenth
+  31,445 and 305, layout_ninth 17,919 and 106), spread over the west half where the logic stands. The later
+  rows of the router's schedule (`make reroute`) have not run on the row floorplan;
 - hold at the store ports: their minimum input delay of 0 counts from a reference register's clock pin,
   and the 5% derates on some 570 ps of clock on both sides, with no common-path credit, ask some 60 ps of
   each store input (layout_tenth: reference at 500.4 ps early, capture at 566.2 ps late at `st0_data[5]`).

@@ -176,6 +176,39 @@ sign-off check counted 12,782 there between y 180 and 200 um alone). East of x 1
 the east strip, there are 531.
 
 
+
+Timing at the flow's extraction
+-------------------------------
+
+The finish stage extracted the routed database (OpenRCX) and timed it at SS: setup -254.9 ps at
+``entry_mask[1116]``, TNS -152.7 ns, and hold -34.3 ps at ``u_load1.stage4_bank_word[33]`` (scan input from
+``ld1_data[13]``), against layout_tenth's -105.0 ps, -17.3 ns and -78.1 ps. The worst setup path loses
+331.8 ps on one net, driven by ``place17788`` (BUFx3), which the second global route and the routing after
+it stretched and which no repair saw, since the repairs had been judged on the first global route.
+
+.. code-block:: text
+
+    45.73 1387.60 v place17790/Y (BUFx10_ASAP7_75t_L)
+   331.81 1719.41 v place17788/Y (BUFx3_ASAP7_75t_L)
+    65.32 1784.72 v _67487_/Y (AO222x2_ASAP7_75t_L)
+          1784.89   data arrival time
+          1529.95   data required time
+
+
+The project's own checks
+------------------------
+
+``make gds views`` took about 10 minutes after routing. On the final database, the reset simulation and
+the scan shift through all 16 chains pass, and so does the reset structure check. The layout check passes
+14 of 18: SLVT is 3.29% of the cells, the final database fills 63.7% of the core, and skew (230.4 ps slow,
+170.4 ps fast) and insertion delay (713.4 ps slow, 473.5 ps fast) miss as on layout_tenth, whose tree this
+one repeats. ``doc/layout.png`` is drawn from this run's GDS.
+
+.. code-block:: text
+
+    FAIL skew_core_clk_slow: 8418 sinks from 482.9 to 713.4 ps, skew 230.4 ps, at most 107.1 ps
+    FAIL insertion_core_clk_slow: insertion delay 713.4 ps at the latest sink, mean 575.4 ps, at most 450.0 ps
+
 Status
 ------
 

@@ -10,10 +10,10 @@ lane RAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run layout_tenth (metals M3 to M7, macro outlines in black), drawn
+The picture is the routed layout of run layout_eleventh (metals M3 to M7, macro outlines in black), drawn
 from its GDS by `make layout-image`: the row floorplan (DR-19), with the entry RAMs in one row along the
 north edge over the banks, and the two rows of banks 4.32 um apart (DR-20). It is not clean: three passes
-of detailed routing left 31,445 violations, 305 of them M6 shorts (runs/layout_tenth.rst).
+of detailed routing left 14,628 violations, 64 of them M6 shorts (runs/layout_eleventh.rst).
 
 ## RTL freeze
 

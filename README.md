@@ -41,9 +41,9 @@ routing rows below and in runs/layout_eleventh.rst, and it has had no sign-off r
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -105.0 ps at SS (707 endpoints, 17.3 ns in all; layout_ninth -187.3 ps) | layout_tenth |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -254.9 ps at SS (4,056 endpoints, 152.7 ns in all) behind one net that the second global route stretched; layout_tenth -105.0 ps (707, 17.3 ns) | layout_eleventh |
 | fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction of layout_fifth; not read again) | layout_fifth |
-| hold, also at FF | no violation | -78.1 ps at SS, -101.1 ps at FF (555 endpoints); removal from `fabric_rst_n` met (layout_ninth -125.2 ps) | layout_tenth |
+| hold, also at FF | no violation | -34.3 ps at SS, -45.7 ps at TT, -69.4 ps at FF (4, 8 and 21 endpoints); layout_tenth -78.1 and -101.1 ps (54 and 555); removal met | layout_eleventh |
 | equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_tenth |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
@@ -54,8 +54,8 @@ routing rows below and in runs/layout_eleventh.rst, and it has had no sign-off r
 | clock skew, `core_clk` | 10% of the period (plan) | 230.5 ps slow, 170.4 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
 | insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 14,628 router violations after three passes, 64 M6 shorts (layout_eleventh, not signed off); layout_tenth 31,445, its routing check 31,117 rule markers and 6,295 shorts, no open net, 700 LVS shorts, DRC markers in 17 judged rules | layout_eleventh, layout_tenth |
-| static IR drop | within 3% per rail | 6.37% VDD, 4.91% VSS, at the entry RAM row (layout_ninth 5.46%, 4.49%) | layout_tenth |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 14,628 router violations after three passes, 64 M6 shorts (layout_tenth 31,445 and 305); 727 LVS shorts (layout_tenth 700); DRC markers in 13 judged rules (17) | layout_eleventh |
+| static IR drop | within 3% per rail | 6.36% VDD, 4.90% VSS, at the entry RAM row (layout_ninth 5.46%, 4.49%) | layout_eleventh |
 | power | (none) | 160.1 mW at the workload's activity | layout_tenth |
 | sustained store rate | 2.0 stores a cycle | 2.00 | layout_ninth (bench) |
 | coverage | 90% of lines and branches | 100% and 100% | layout_tenth |
@@ -137,8 +137,11 @@ Open:
   therefore puts the entry RAMs in one row over the array (DR-19): its global route after the clock tree
   overflows 2,872 gcells against 47,157, with a tenth less wire, and its first routing pass left 49,950
   violations against 93,689 (a trial; the passes after the first have not run);
-- timing at sign-off of layout_tenth: setup -105.0 ps at SS (707 endpoints, 17.3 ns), hold -78.1 ps at SS, -90.2 ps at TT and -101.1 ps at FF (54, 230 and 555 endpoints) behind load pipe 0's stage-4 clock leaves; layout_ninth's was setup -187.3 ps and hold
-  -158.5 ps at SS, -188.0 ps at FF. No timing repair runs on the routed database yet;
+- timing at sign-off of layout_eleventh: setup -254.9 ps at SS (4,056 endpoints, 152.7 ns) behind a
+  BUFx3 net of 331.8 ps that the second global route stretched, and 417 pins over the slew limit at SS
+  (worst 731.9 ps); hold -34.3 ps at SS, -45.7 ps at TT and -69.4 ps at FF (4, 8 and 21 endpoints), at
+  the load pipes' stage-4 scan inputs. layout_tenth's was setup -105.0 ps and hold -78.1 ps at SS,
+  -101.1 ps at FF. No timing repair runs on the routed database yet;
 - the clock tree against sign-off's clock-pin slew (124.8 ps against 60 at TT, 88 pins, on layout_tenth; 220.1 ps and 95 pins on
   layout_ninth; 335.3 ps and 1,674 pins on the columns) and port-register skew (95.1 ps against 53.6 at SS, 198 registers; layout_ninth 72.2 ps, 4), and
   the layout check's skew (230.5 ps slow, 170.4 ps fast) and insertion delay (713.4 ps slow, 473.5 ps

@@ -47,12 +47,12 @@ routing rows below and in runs/layout_eleventh.rst, and it has had no sign-off r
 | equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_tenth |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
-| starting utilization | 56% | 56.0%; 63.8% routed (check-layout) | `make check-layout`, layout_tenth |
-| SLVT share | at most 25% of cells | 3.27% of cells, 2.88% of area | `make check-layout`, layout_tenth |
+| starting utilization | 56% | 56.0%; 63.7% routed (check-layout) | `make check-layout`, layout_eleventh |
+| SLVT share | at most 25% of cells | 3.29% of cells, 2.79% of area | `make check-layout`, layout_eleventh |
 | clock-pin slew at TT | 60 ps (sign-off) | 124.8 ps, 88 of 8,718 pins over (layout_ninth 220.1 ps, 95) | layout_tenth |
 | port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 95.1 ps, 198 of 1,506 over at SS (layout_ninth 72.2 ps, 4) | layout_tenth |
-| clock skew, `core_clk` | 10% of the period (plan) | 230.5 ps slow, 170.4 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
-| insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database, placement parasitics) | `make check-layout`, layout_tenth |
+| clock skew, `core_clk` | 10% of the period (plan) | 230.4 ps slow, 170.4 ps fast (final database, placement parasitics) | `make check-layout`, layout_eleventh |
+| insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database, placement parasitics) | `make check-layout`, layout_eleventh |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
 | routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 14,628 router violations after three passes, 64 M6 shorts (layout_tenth 31,445 and 305); 727 LVS shorts (layout_tenth 700); DRC markers in 13 judged rules (17) | layout_eleventh |
 | static IR drop | within 3% per rail | 6.36% VDD, 4.90% VSS, at the entry RAM row (layout_ninth 5.46%, 4.49%) | layout_eleventh |

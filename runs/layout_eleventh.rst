@@ -209,6 +209,56 @@ one repeats. ``doc/layout.png`` is drawn from this run's GDS.
     FAIL skew_core_clk_slow: 8418 sinks from 482.9 to 713.4 ps, skew 230.4 ps, at most 107.1 ps
     FAIL insertion_core_clk_slow: insertion delay 713.4 ps at the latest sink, mean 575.4 ps, at most 450.0 ps
 
+
+Sign-off
+--------
+
+``signoff run signoff/l1d_store.toml --out build/signoff/full --record -j 12`` ran on the final database,
+GDS and views. The groups printed first:
+
+.. code-block:: text
+
+    OPEN  lvs          6 of 7 items passed, 591 s
+    OPEN  drc          3 of 16 items passed, 1184 s
+    OPEN  electrical   10 of 19 items passed, 1214 s
+    OPEN  slack        59 of 69 items passed, 1220 s
+    OPEN  ir           0 of 2 items passed, 1436 s
+            fail setup/func/SS: -0.25494 ns (at least 0), occupancy[2]$_SDFF_PN0_/QN to entry_mask[1116]$_DFF_P_/D; 4056 of 19786 endpoints miss, by 152.7 ns in all
+            fail hold/func/FF: -0.069415 ns (at least 0), u_load0.stage4_bank_word[63]$_DFF_P_/QN to u_load1.stage4_entry_word[50]$_DFF_P_/SI; 21 of 19782 endpoints miss, by 0.3466 ns in all
+
+Design, bench, coverage, mutants, gate-level runs, equivalence, RTL, structure, crossings, placement,
+macros, grid, power, parasitics and corners passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - layout_tenth
+     - layout_eleventh
+   * - setup, SS
+     - -105.0 ps, 707 endpoints, 17.3 ns
+     - -254.9 ps, 4,056 endpoints, 152.7 ns
+   * - hold, SS / TT / FF
+     - -78.1 / -90.2 / -101.1 ps (54, 230, 555)
+     - -34.3 / -45.7 / -69.4 ps (4, 8, 21)
+   * - slew, SS
+     - 402 pins, worst 646.5 ps
+     - 417 pins, worst 731.9 ps
+   * - static IR drop
+     - 6.37% VDD, 4.91% VSS
+     - 6.36% VDD, 4.90% VSS
+   * - LVS shorts
+     - 700
+     - 727
+   * - design rules
+     - markers in 17 judged rules
+     - markers in 13 judged rules
+
+Hold is nearly met, and every hold miss is at a stage-4 scan input of a load pipe. Setup and slew got
+worse, because the global route after the hold repair was not the one that the setup and design-rule
+repairs had been judged on. LVS found slightly more shorts than on layout_tenth, with half the router's
+violations.
+
 Status
 ------
 

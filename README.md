@@ -31,13 +31,14 @@ failing test, and coverage runs in CI.
 
 ## Targets
 
-Figures come from the flow of commit 3674324 (row floorplan with a gap between the bank rows, M7 over the
-entry RAMs, the testhold stage) and the runs named. The last full sign-off run is part of
-runs/layout_tenth.rst, which built that flow from synthesis in a build folder of its own and ran three
-routing passes. It ended `SIGNOFF OPEN`, with 20 groups passing and routing, IR drop, DRC, LVS, slack,
-clocks and electrical open. The block is **not signed off**. The flow of 41d15bf (the kit's hold buffer,
-hold repair after global routing) ran as layout_eleventh through detailed routing; its figures are in the
-routing rows below and in runs/layout_eleventh.rst, and it has had no sign-off run.
+Figures come from the flow of commit 41d15bf (the row floorplan with a gap between the bank rows, M7 over
+the entry RAMs, the testhold stage, the kit's hold buffer and hold repair after global routing) and the
+runs named. The last full sign-off run is part of runs/layout_eleventh.rst, which built that flow from the
+floorplan in a build folder of its own and ran three routing passes; rows that name layout_tenth come from
+the sign-off of the flow of 3674324 (runs/layout_tenth.rst). When this was written, the sign-off of
+layout_eleventh had printed every group but clocks, routing and the constraint checks, and none of them
+passes that layout_tenth's failed. The block is **not signed off**. Against layout_tenth, routing and hold
+improved and setup got worse; routing, timing, slew, clock slew, port skew, IR drop, DRC and LVS are open.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |

@@ -81,9 +81,10 @@ Closed:
 - the project's own checks: four-state reset simulation, scan shift through all 16 chains, the reset
   structure check, the layout check, and the cycle-exact comparison against 690b5d3
   (runs/compare_base.rst). Each was seen to fail on a bad input;
-- seven full `signoff run`s with `--record` (runs/signoff_first.rst, runs/signoff_third.rst,
+- full `signoff run`s with `--record` on seven layouts (runs/signoff_first.rst, runs/signoff_third.rst,
   runs/signoff_fourth.rst, runs/layout_fifth.rst, runs/layout_sixth.rst, runs/layout_ninth.rst,
-  runs/layout_tenth.rst); every open item of the last one stands in signoff/pending;
+  runs/layout_tenth.rst) and an eighth on layout_eleventh (runs/layout_eleventh.rst); every open item of
+  the last one stands in signoff/pending;
 - `make signoff` of the base from a clean checkout of cabff07: 4 hours 47 minutes at 14 threads with
   four routing passes, 65 minutes of it sign-off (runs/layout_fifth.rst). It reproduced layout_fourth up
   to the first routing pass;

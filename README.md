@@ -50,8 +50,8 @@ improved and setup got worse; routing, timing, slew, clock slew, port skew, IR d
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
 | starting utilization | 56% | 56.0%; 63.7% routed (check-layout) | `make check-layout`, layout_eleventh |
 | SLVT share | at most 25% of cells | 3.29% of cells, 2.79% of area | `make check-layout`, layout_eleventh |
-| clock-pin slew at TT | 60 ps (sign-off) | 124.8 ps, 88 of 8,718 pins over (layout_ninth 220.1 ps, 95) | layout_tenth |
-| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 95.1 ps, 198 of 1,506 over at SS (layout_ninth 72.2 ps, 4) | layout_tenth |
+| clock-pin slew at TT | 60 ps (sign-off) | 160.4 ps, 97 of 8,718 pins over, worst at `fill_ready` (layout_tenth 124.8 ps, 88) | layout_eleventh |
+| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 92.8 ps, 124 of 1,506 over at SS (layout_tenth 95.1 ps, 198) | layout_eleventh |
 | clock skew, `core_clk` | 10% of the period (plan) | 230.4 ps slow, 170.4 ps fast (final database, placement parasitics) | `make check-layout`, layout_eleventh |
 | insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database, placement parasitics) | `make check-layout`, layout_eleventh |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
@@ -144,10 +144,11 @@ Open:
   (worst 731.9 ps); hold -34.3 ps at SS, -45.7 ps at TT and -69.4 ps at FF (4, 8 and 21 endpoints), at
   the load pipes' stage-4 scan inputs. layout_tenth's was setup -105.0 ps and hold -78.1 ps at SS,
   -101.1 ps at FF. No timing repair runs on the routed database yet;
-- the clock tree against sign-off's clock-pin slew (124.8 ps against 60 at TT, 88 pins, on layout_tenth; 220.1 ps and 95 pins on
-  layout_ninth; 335.3 ps and 1,674 pins on the columns) and port-register skew (95.1 ps against 53.6 at SS, 198 registers; layout_ninth 72.2 ps, 4), and
-  the layout check's skew (230.5 ps slow, 170.4 ps fast) and insertion delay (713.4 ps slow, 473.5 ps
-  fast) on layout_tenth's final database with placement parasitics. On the column floorplan, each
+- the clock tree against sign-off's clock-pin slew (160.4 ps against 60 at TT, 97 pins, on layout_eleventh;
+  124.8 ps and 88 pins on layout_tenth; 335.3 ps and 1,674 pins on the columns) and port-register skew
+  (92.8 ps against 53.6 at SS, 124 registers; layout_tenth 95.1 ps, 198), and the layout check's skew
+  (230.4 ps slow, 170.4 ps fast) and insertion delay (713.4 ps slow, 473.5 ps fast) on layout_eleventh's
+  final database with placement parasitics. On the column floorplan, each
   entry row's clock gate drives registers 150 um apart; a trial that clones such gates
   (runs/cts_split.rst) cut the clock pins over 60 ps at placement parasitics from 1,201 to 168, the hold
   buffers by 2,001 and the global route's hold miss from -359.5 to -107.8 ps, but setup TNS at global

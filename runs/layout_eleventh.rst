@@ -223,11 +223,14 @@ GDS and views. The groups printed first:
     OPEN  electrical   10 of 19 items passed, 1214 s
     OPEN  slack        59 of 69 items passed, 1220 s
     OPEN  ir           0 of 2 items passed, 1436 s
+    OPEN  clocks       18 of 24 items passed, 3142 s
+    PASS  constrained  26 of 26 items passed, 3142 s
+    PASS  sdc          30 of 30 items passed, 3145 s
             fail setup/func/SS: -0.25494 ns (at least 0), occupancy[2]$_SDFF_PN0_/QN to entry_mask[1116]$_DFF_P_/D; 4056 of 19786 endpoints miss, by 152.7 ns in all
             fail hold/func/FF: -0.069415 ns (at least 0), u_load0.stage4_bank_word[63]$_DFF_P_/QN to u_load1.stage4_entry_word[50]$_DFF_P_/SI; 21 of 19782 endpoints miss, by 0.3466 ns in all
 
 Design, bench, coverage, mutants, gate-level runs, equivalence, RTL, structure, crossings, placement,
-macros, grid, power, parasitics and corners passed.
+macros, grid, power, parasitics, corners, exceptions, constraints and SDC passed.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +256,12 @@ macros, grid, power, parasitics and corners passed.
    * - design rules
      - markers in 17 judged rules
      - markers in 13 judged rules
+   * - clock-pin slew, TT
+     - 124.8 ps, 88 pins
+     - 160.4 ps, 97 pins
+   * - port registers from the mean arrival, SS
+     - 95.1 ps, 198 of 1,506
+     - 92.8 ps, 124 of 1,506
 
 Hold is nearly met, and every hold miss is at a stage-4 scan input of a load pipe. Setup and slew got
 worse, because the global route after the hold repair was not the one that the setup and design-rule

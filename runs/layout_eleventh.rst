@@ -268,7 +268,29 @@ worse, because the global route after the hold repair was not the one that the s
 repairs had been judged on. LVS found slightly more shorts than on layout_tenth, with half the router's
 violations.
 
-Status
-------
 
-When this part was written, the views and a sign-off run of this layout were running.
+The run took 72 minutes and ended::
+
+    OPEN  routing      4 of 39 items passed, 4302 s
+    SIGNOFF OPEN l1d_store (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical
+
+The routing check passed inside, opens (0 of 74,885 signal nets open), top layer and top supply layer, and
+counted 14,326 rule markers and 1,873 shorts (layout_tenth 31,117 and 6,295). Power was 159.0 mW at the
+workload's activity. ``--record`` wrote the run's figures to runs/signoff.csv. Every open item stands in
+signoff/pending with this run's figure.
+
+What the next layout takes
+--------------------------
+
+- No second global route after the hold repair. Either the hold repair after global routing is left
+  out and a scripted repair stage on the routed database (extraction, design-rule, setup and hold repair
+  with HB4xp67, incremental detailed routing) takes its place, or the crash of the incremental
+  legalization is found (the SPEF write and read before it, or the hold repair's new nets).
+- Fewer hold buffers on the store port inputs. The ingest unit's input and store gates hang below the five
+  delay buffers that the whole north half of the tree shares (``delaybuf_50`` to ``delaybuf_54``); taken
+  two buffers higher, their registers would see the clock some 50 ps before the mean, within the 53.6 ps
+  that sign-off allows port registers, and the ports would need that much less hold delay. The hold
+  would move to the paths behind those registers.
+- The later rows of the router's schedule (``make reroute``) on this routed database, whose violations are
+  spread over the west half.
+- M6 over the south row of banks in chunk 3, the rest of the global route's overflow.

@@ -343,13 +343,13 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
    * - :doc:`layout_eleventh`
      - 99e661d
      - 42
-     - HB4xp67 as the hold buffer, hold repair after global routing (first attempt stopped by a crash)
+     - HB4xp67 as the hold buffer, hold repair after global routing and a second global route, three routing passes, sign-off
      - 52,343
-     - -46.5 after the tree; -110.3 at global route (repaired)
-     - -16.6 (global route)
-     - -195.9 ps at global route before repair, 3,171 buffers at the tree
-     - 2,910
-     - \-
+     - -46.5 after the tree; -110.3 at global route (repaired), -225.9 after the second route; -254.9 at the flow's extraction and at sign-off
+     - -152.7 (sign-off)
+     - -34.3 ps at SS, -69.4 ps at FF (sign-off), 3,171 buffers at the tree, 763 after global route
+     - 2,910; 5,079 after the second route
+     - 14,628 after pass 2
      - 23,231 (tree)
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of

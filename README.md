@@ -35,17 +35,17 @@ Figures come from the flow of commit 41d15bf (the row floorplan with a gap betwe
 the entry RAMs, the testhold stage, the kit's hold buffer and hold repair after global routing) and the
 runs named. The last full sign-off run is part of runs/layout_eleventh.rst, which built that flow from the
 floorplan in a build folder of its own and ran three routing passes; rows that name layout_tenth come from
-the sign-off of the flow of 3674324 (runs/layout_tenth.rst). When this was written, the sign-off of
-layout_eleventh had printed every group but clocks, routing and the constraint checks, and none of them
-passes that layout_tenth's failed. The block is **not signed off**. Against layout_tenth, routing and hold
-improved and setup got worse; routing, timing, slew, clock slew, port skew, IR drop, DRC and LVS are open.
+the sign-off of the flow of 3674324 (runs/layout_tenth.rst). layout_eleventh's sign-off ended `SIGNOFF
+OPEN`, with 20 groups passing and routing, IR drop, DRC, LVS, slack, clocks and electrical open, the same
+groups as layout_tenth's. The block is **not signed off**. Against layout_tenth, routing and hold improved
+and setup got worse; routing, timing, slew, clock slew, port skew, IR drop, DRC and LVS are open.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -254.9 ps at SS (4,056 endpoints, 152.7 ns in all) behind one net that the second global route stretched; layout_tenth -105.0 ps (707, 17.3 ns) | layout_eleventh |
 | fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction of layout_fifth; not read again) | layout_fifth |
 | hold, also at FF | no violation | -34.3 ps at SS, -45.7 ps at TT, -69.4 ps at FF (4, 8 and 21 endpoints); layout_tenth -78.1 and -101.1 ps (54 and 555); removal met | layout_eleventh |
-| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_tenth |
+| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_eleventh |
 | size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
 | starting utilization | 56% | 56.0%; 63.7% routed (check-layout) | `make check-layout`, layout_eleventh |
@@ -55,12 +55,12 @@ improved and setup got worse; routing, timing, slew, clock slew, port skew, IR d
 | clock skew, `core_clk` | 10% of the period (plan) | 230.4 ps slow, 170.4 ps fast (final database, placement parasitics) | `make check-layout`, layout_eleventh |
 | insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database, placement parasitics) | `make check-layout`, layout_eleventh |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 14,628 router violations after three passes, 64 M6 shorts (layout_tenth 31,445 and 305); 727 LVS shorts (layout_tenth 700); DRC markers in 13 judged rules (17) | layout_eleventh |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 14,628 router violations after three passes, 64 M6 shorts (layout_tenth 31,445 and 305); routing check 14,326 rule markers and 1,873 shorts, no open net (layout_tenth 31,117 and 6,295); 727 LVS shorts (700); DRC markers in 13 judged rules (17) | layout_eleventh |
 | static IR drop | within 3% per rail | 6.36% VDD, 4.90% VSS, at the entry RAM row (layout_ninth 5.46%, 4.49%) | layout_eleventh |
-| power | (none) | 160.1 mW at the workload's activity | layout_tenth |
+| power | (none) | 159.0 mW at the workload's activity | layout_eleventh |
 | sustained store rate | 2.0 stores a cycle | 2.00 | layout_ninth (bench) |
-| coverage | 90% of lines and branches | 100% and 100% | layout_tenth |
-| mutants | signoff's bars | pass (one control mutant survives, 94) | layout_tenth |
+| coverage | 90% of lines and branches | 100% and 100% | layout_eleventh |
+| mutants | signoff's bars | pass (one control mutant survives, 94) | layout_eleventh |
 | ECO cells | at most 300 added or moved | 183 cells added (2 flops), none moved, 73 dead gates swept (`eco_cells` = 183 by the frozen check) | runs/eco_trial.rst |
 
 Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
@@ -170,7 +170,7 @@ Open:
   which the interface allows;
 - the ECO in `make signoff`: the target now builds and signs off the ECO too, and no clean-checkout run
   of that has been made. The ECO's base is the base flow's final database, which the row floorplan
-  reached in layout_ninth; the ECO has not run on it.
+  reached in layout_ninth, layout_tenth and layout_eleventh; the ECO has not run on any of them.
 
 ## Building and testing
 

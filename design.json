@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/cdc_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/link_reset.sv",
     "rtl/cdc_handshake.sv",
     "rtl/entry_lane_ram.sv",
     "rtl/data_bank.sv",

@@ -68,8 +68,8 @@ module ctrl_ahb #(
     end
   end
 
-  // Ready falls with the reset itself, not at the next edge.
-  assign ahb_hreadyout = ready_q && fabric_rst_n;
+  // Ready is itself reset, so it falls at the edge at which the reset reaches the registers.
+  assign ahb_hreadyout = ready_q;
   assign ahb_hresp = error_q;
 
   // WRITE DECODE

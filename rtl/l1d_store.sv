@@ -89,7 +89,7 @@ module l1d_store #(
   localparam int OWN_CREDITS = 4;
 
   // RESETS
-  // Link state is reset only when both domains are, which a power-on reset does.
+  // Link state is reset only by a power-on reset, both ports low together for 16 core cycles.
   logic core_reset_n;
   logic fabric_reset_n;
   logic link_reset_n;
@@ -108,11 +108,14 @@ module l1d_store #(
     .rst_n       (fabric_reset_n)
   );
 
-  reset_sync u_link_reset (
-    .clk         (core_clk),
-    .rst_n_async (core_rst_n || fabric_rst_n),
-    .test_mode   (test_mode),
-    .rst_n       (link_reset_n)
+  link_reset #(
+    .OVERLAP (16)
+  ) u_link_reset (
+    .clk          (core_clk),
+    .core_rst_n   (core_rst_n),
+    .fabric_rst_n (fabric_rst_n),
+    .test_mode    (test_mode),
+    .rst_n        (link_reset_n)
   );
 
   // Scan chains are stitched after synthesis.

@@ -3,7 +3,7 @@
 
 module reset_check;
 
-  localparam int RESET_CYCLES = 6;
+  localparam int RESET_CYCLES = 12;          // fabric cycles, 28 core cycles: a power-on reset
   localparam int CHECK_CYCLES = 200;
 
   // Edges from the release to the domain leaving reset, with the first sampling edge counted

@@ -20,9 +20,12 @@ Resets
 - ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and may be released at any time. Each
   is synchronized and then retimed inside the block. The domain's registers take a reset two edges after
   it is first sampled low, and the domain leaves reset four edges after the release is sampled.
-- A power-on reset must hold both resets low together for at least four cycles of each clock, with the L2
-  in reset as well. Only then are the ownership link's credit count, generation bit and snoop
-  acknowledgments reset.
+- A power-on reset must hold both resets low together for at least 24 core cycles and four fabric cycles,
+  with the L2 in reset as well. Only then are the ownership link's credit count, generation bit, snoop
+  acknowledgments and fill and eviction registers reset. The block counts the overlap in core cycles, each
+  port through a synchronizer of its own, so an overlap of at most 12 core cycles at the ports never resets
+  the link, at any skew that the ports' flight-time bounds allow. The chip must not hold both resets low
+  together for more than 12 core cycles unless it resets the L2 with them.
 - A reset of the core domain alone may happen while the L2 runs. The block keeps answering snoops, drops
   grants to requests from before the reset and waits for the outstanding credits before it sends a new
   request. Buffered stores are lost, so the core must be reset with it.

@@ -504,8 +504,16 @@ generation. The fill and eviction registers belong to the link because the L2 ha
 that it will not send again.
 
 The link state (outstanding credits and grants, generation, the snoop acknowledgment pipeline and the fill
-and eviction registers) is reset only when ``core_rst_n`` and ``fabric_rst_n`` are both low, which a power-on
-reset of the chip does together with the L2.
+and eviction registers) is reset only by a power-on reset. Each of ``core_rst_n`` and ``fabric_rst_n`` is
+sampled at every ``core_clk`` edge by a two-flop synchronizer of its own, with no asynchronous clear. Let k
+be the first of 16 consecutive edges at which both ports are sampled low. The link state takes the reset at
+edge k+19 and keeps it until the first edge j at which either port is sampled high again, and the link
+leaves reset at edge j+4. Fewer than 16 such edges in a row never reset the link. Each port's flight to its
+synchronizer is bounded by one period of its own clock (1.071 ns and 2.5 ns), so an overlap of the two
+resets at the ports of at most 12 core cycles never resets the link state, whatever the skew between the
+ports, and an overlap of 24 core cycles or more always does. A power-on reset therefore holds both ports low
+together for at least 24 core cycles and four fabric cycles, with the L2 in reset as well; the chip must not
+hold them low together for more than 12 core cycles unless it resets the L2 with them.
 
 A reset of the fabric domain alone clears the AHB registers to their reset values, which are then sent to
 the core domain. ``ahb_hreadyout`` is low while the fabric domain is in reset. The core domain keeps running.

@@ -93,4 +93,4 @@ reason = "the counter snapshot is held in the core domain until the fabric side 
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through the reset synchronizers"
+reason = "each port clears the first two stages of its own domain's reset synchronizer and is released through it, and the link reset samples each port through a plain two-flop synchronizer of its own in the core domain and counts 16 edges of overlap, so no logic combines the raw resets"

@@ -136,6 +136,61 @@ set sync_reset_flops [selected t:\$sdff*]
 verdict cleared_stages [expr {[llength $reached] > 0 && [llength $beyond] == 0}] \
   "[llength $reached] registers take a cleared stage's output through logic, [llength $beyond] beyond the synchronizers' own next stages[expr {[llength $beyond] ? " ([listed $beyond])" : ""}]; [llength $sync_reset_flops] registers have a synchronous reset"
 
+# RAW RESETS APART
+# In functional mode no logic may combine core_rst_n and fabric_rst_n ahead of a register, because then an
+# overlap at the ports, or a skew between them, acts at once on whatever that register resets. Seen to fail
+# on l1d_store.sv of commit 6de1df4, whose link synchronizer was cleared by the OR of both ports.
+yosys connect -set test_mode 1'b0
+yosys opt_expr
+yosys opt_clean
+set state_outputs_stop {%co*:-$dff,$dffe,$sdff,$sdffe,$sdffce,$adff,$adffe,$aldff,$aldffe,$dffsr,$dffsre,$dlatch,$adlatch,$dlatchsr[Q]}
+set core_readers [selected w:core_rst_n $state_outputs_stop {*}$state_cells %i]
+set fabric_readers [selected w:fabric_rst_n $state_outputs_stop {*}$state_cells %i]
+set both_readers {}
+foreach register $core_readers {
+  if {$register in $fabric_readers} {
+    lappend both_readers $register
+  }
+}
+verdict raw_resets_apart [expr {[llength $core_readers] > 0 && [llength $fabric_readers] > 0 && [llength $both_readers] == 0}] \
+  "[llength $core_readers] registers read core_rst_n and [llength $fabric_readers] read fabric_rst_n through logic, [llength $both_readers] both[expr {[llength $both_readers] ? " ([listed $both_readers])" : ""}]"
+
+# LINK OVERLAP
+# The credit count stands for the link state. Its reset must come from one register that reads at least
+# 16 bits of samples, one an edge, so that only a long overlap of the two resets reaches it. Seen to fail on
+# a copy of l1d_store.sv with OVERLAP set to 8, and on l1d_store.sv of commit 6de1df4.
+set link_overlap 16
+proc register_bits {names} {
+  set bits 0
+  foreach name $names {
+    set text [yosys tee -q -s result.string dump c:$name*]
+    foreach {match width} [regexp -all -inline {parameter \\WIDTH (\d+)} $text] {
+      incr bits $width
+    }
+  }
+  return $bits
+}
+set credit_count u_ownership.outstanding
+set link_drivers {}
+foreach register [selected c:$credit_count* {*}$state_cells %i {%x:+[SRST]} $state_inputs {*}$state_cells %i] {
+  if {$register ne $credit_count} {
+    lappend link_drivers $register
+  }
+}
+set samples {}
+set sample_bits 0
+if {[llength $link_drivers] == 1} {
+  set link_register [lindex $link_drivers 0]
+  foreach register [selected c:$link_register* {*}$state_cells %i {%x:+[D]} $state_inputs {*}$state_cells %i] {
+    if {$register ne $link_register} {
+      lappend samples $register
+    }
+  }
+  set sample_bits [register_bits $samples]
+}
+verdict link_overlap [expr {[llength $link_drivers] == 1 && $sample_bits >= $link_overlap}] \
+  "the reset of $credit_count comes from [expr {[llength $link_drivers] ? [listed $link_drivers] : "no register"}], which reads $sample_bits register bits (at least $link_overlap needed)"
+
 puts "$passed passed, $failed failed"
 if {$failed} {
   exit 1

@@ -10,8 +10,17 @@ Clocks
 - ``core_clk`` enters at the centre of the south edge. The block's tree is built from that pin, and the
   port budgets count from the mean clock arrival at the registers, so the chip's tree should deliver the
   clock to that pin with the same latency as to the load-store unit and the L2 interface registers.
-- ``fabric_clk`` enters on the north edge and is asynchronous to ``core_clk``. Every crossing inside the
-  block is synchronized, so the chip needs no relation between the two.
+- ``fabric_clk`` enters on the north edge and is asynchronous to ``core_clk``. In functional operation the
+  configuration and snapshot handshakes need ``core_clk`` at more than 1.5 times the frequency of
+  ``fabric_clk``, which the rated 933 and 400 MHz meet with a ratio of 2.33. A fabric reset drops a request at
+  the second fabric edge after the reset is first sampled, or the third when the reset synchronizer resolves
+  late. The fabric side first samples the acknowledgment again at the fourth edge after the release is
+  sampled, and the release is sampled one edge after the reset at the earliest, so the sample comes at least
+  two fabric cycles after the drop. The core side can still take the dropped request at the third core edge
+  after the drop (one edge into the first synchronizer stage, which may keep the old level, one into the
+  second stage, and the acknowledgment register). Three core cycles must therefore be shorter than two fabric
+  cycles. Otherwise that late acknowledgment is taken for the next request, and the core keeps the values from
+  before the reset, with CFG_BUSY low, or a snapshot copies the counters of the cut one.
 - In scan test both clocks run at 100 MHz from the test clock controller, on the same ports.
 
 Resets
@@ -30,7 +39,9 @@ Resets
   grants to requests from before the reset and waits for the outstanding credits before it sends a new
   request. Buffered stores are lost, so the core must be reset with it.
 - A reset of the fabric domain alone returns the registers to their reset values, which then reach the
-  core domain. Software that set the window or watermarks must write them again.
+  core domain. Software that set the window or watermarks must write them again. The block holds
+  ``ahb_hreadyout`` low while its fabric domain is in reset, unlike the AHB-Lite reset rule, so the
+  interconnect must not need HREADYOUT high during the block's fabric reset.
 - ``test_mode`` bypasses the reset synchronizers, so that the reset ports control reset during scan test.
 
 Ownership link
@@ -59,8 +70,8 @@ Power
 
 The block's supply pins are its M9 straps, a strap of each net every 10 um. The IR analysis assumes the
 chip's bumps: 16 um pads on a 50 um grid for each rail, VDD and VSS offset by half a pitch, each feeding the
-M9 straps under it over the pad's area. The chip's own drop from the bumps to those pads adds to the block's,
-so the 3% limit is shared between the levels. The block's share is stated with its IR result.
+M9 straps under it over the pad's area. The block is one flat level, and the requirement's 3% per rail
+applies to its grid from those pads. The chip's own drop up to the pads lies outside that limit.
 
 Timing at the ports
 -------------------

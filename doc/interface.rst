@@ -285,8 +285,11 @@ AHB-Lite (fabric_clk, north edge)
 ``ahb_hsel``, ``ahb_haddr[7:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``
 and ``ahb_hready`` are inputs, and ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata[31:0]`` outputs, with the
 meanings of the AMBA AHB-Lite protocol. The slave takes NONSEQ and SEQ transfers (``ahb_htrans`` 2 or 3) when
-``ahb_hsel`` and ``ahb_hready`` are high. Every word access completes with no wait state and an OKAY response.
-An access with ``ahb_hsize`` other than 2 (word) gets the two-cycle ERROR response and changes nothing.
+``ahb_hsel`` and ``ahb_hready`` are high. Outside a fabric reset, every word access completes with no wait
+state and an OKAY response. An access with ``ahb_hsize`` other than 2 (word) gets the two-cycle ERROR response
+and changes nothing. ``ahb_hreadyout`` is low while the fabric domain is in reset, at the edges given in
+Resets. This departs from the AHB-Lite rule that a slave drives HREADYOUT high during reset, and is kept
+because no transfer may complete while the registers are in reset.
 
 Store ingest
 ------------
@@ -309,10 +312,9 @@ order is free there, and the load-store unit must cover that window from its own
 matches an entry takes the entry's bytes as they stand in cycle t+2 of the load, so a store merged into that
 entry in cycle t+1 of the load can already be seen, while each store is seen whole or not at all.
 
-``st0_ready`` is driven from a register. It is low when the input stage could not take a further pair, and
-low when the free entries, less the stores accepted but not yet placed, are fewer than two. A store is
-therefore never refused an entry once accepted. With every entry drained and no store waiting, ``st0_ready``
-is high.
+``st0_ready`` is driven from a register. It is low in the cycle after a pair that writes one chunk of two
+lines is accepted, and low when the free entries, less the stores accepted but not yet placed, are fewer than
+two. Otherwise it is high. A store is therefore never refused an entry once accepted.
 
 ``sb_empty`` is high exactly when, in the previous cycle, no pair was accepted, no store waited to be placed
 and no entry was valid. It is low from the cycle after any handshake, and rises at the edge after the last
@@ -387,11 +389,15 @@ The claim depends on the occupancy (valid entries in the claim cycle) against th
 - below the low watermark, it is claimed in the first cycle in which no load in its cycle 1 or 2 needs a
   bank of the line's half;
 - between them, it is claimed in the first cycle in which no such load needs the half, or else in the
-  cycle after the drain has yielded to the loads once, so that the two take turns;
+  cycle after the drain has yielded to such a load between the watermarks, so that the two take turns;
 - an owned head is claimed at once in its ninth cycle as the owned head, counted from the first cycle in
   which it is both the head and owned, so it never waits more than eight cycles;
 - no rule claims while a fill or eviction beat that has waited eight cycles needs the head's half, and the
   count goes on meanwhile.
+
+The high-watermark rule applies first, also when the low watermark is set above the high one. A yield counts
+until the head is claimed, also across a loss of ownership. The ninth-cycle count starts again when the head
+owns its line again.
 
 The count starts at the head and not at the grant, because entries usually own their lines long before they
 reach the head, and a count from the grant would bypass the watermarks for every entry.
@@ -415,9 +421,9 @@ has a byte in the load's chunk that the load's mask asks for.
 A load also replays when it needs the entry RAM (it has one match) and, at its read edge t+3, the drain reads
 the entry RAM, or pipe 0 reads another entry on the same lanes. It replays when, at that edge, its bank is
 read or written by the drain, or read by pipe 0 at another row, or taken by a fill or eviction beat that has
-waited eight cycles. Pipe 1 shares a row that pipe 0 reads. The data array read returns the line as written
-before edge t+3. The entry compare in cycle t+1 sees every store placed up to cycle t, and no entry freed by a
-drain write at edge t+1 or earlier.
+waited eight cycles. A drain write that a snoop cancels takes no bank. Pipe 1 shares a row that pipe 0
+reads. The data array read returns the line as written before edge t+3. The entry compare in cycle t+1 sees
+every store placed up to cycle t, and no entry freed by a drain write at edge t+1 or earlier.
 
 The entry RAM returns the old word when a row is read and written at the same edge, so a load that matched an
 entry freed and opened again before its read edge still merges the bytes that it compared.
@@ -436,12 +442,15 @@ order:
 #. loads, pipe 0 before pipe 1,
 #. fill beats, then eviction reads.
 
+A fill or eviction beat accepted in cycle a has waited eight cycles from cycle a+9.
+
 A fill beat is accepted into a one-beat register and written at the first edge at which its two banks are
 granted, at most twelve cycles after acceptance. ``fill_ready`` is high exactly when that register is empty,
-so at most one beat is accepted every two cycles. An eviction request is accepted into a one-entry register and read at the
-first edge at which its banks are granted. ``evict_rvalid`` follows one cycle after that read, at most
-sixteen cycles after acceptance, and the beat holds the line as written before the read edge. A fill beat
-and a later eviction request for the same line return the filled data.
+so at most one beat is accepted every two cycles. An eviction request is accepted into a one-entry register
+and read at the first edge at which its banks are granted. ``evict_ready`` is high exactly when that register
+is empty. For a read at edge e, ``evict_rvalid`` is high in cycle e+1, at most sixteen cycles after
+acceptance, and the beat holds the line as written before the read edge. A fill beat and a later eviction
+request for the same line return the filled data.
 
 Bounds
 ------
@@ -454,7 +463,7 @@ them.
 
    * - event
      - bound
-   * - an idle entry in the window, a credit free, to its ownership request
+   * - the oldest idle entry in the window, a credit free, to its ownership request
      - 12 cycles
    * - a fill beat or eviction request offered, to its acceptance
      - 24 cycles
@@ -463,7 +472,7 @@ them.
    * - release of ``core_rst_n``, with the buffer empty, to ``st0_ready`` high
      - the sixth cycle after the release is sampled
    * - release of ``fabric_rst_n``, to ``ahb_hreadyout`` high
-     - the sixth fabric cycle after the release is sampled
+     - high from fabric cycle r+4, where r is the edge at which the release is sampled
 
 Resets
 ------
@@ -477,10 +486,11 @@ transfer sampled at edge r+4 or later is taken, and any earlier one is ignored. 
 at edge r+4 at the earliest, so the first store handshake can be sampled at edge r+5.
 
 Until a reset reaches the domain's registers, the domain runs on. A request, an acknowledgment or a drain
-write in those cycles is real. A drain claimed in cycle s or earlier writes its four banks at one edge, and
-later claims are cut, so entries drain whole and in order up to the reset. A line that several resets cut
-holds its old bytes merged with the entries that drained before each of them. A store accepted in those
-cycles is lost with the other buffered stores.
+write in those cycles is real. What cycle s+1 decides for the banks and the L2 link takes effect at edge
+s+2. A drain claimed in cycle s or earlier writes its four banks at one edge, and later claims are cut, so
+entries drain whole and in order up to the reset. A line that several resets cut holds its old bytes merged
+with the entries that drained before each of them. A store accepted in those cycles is lost with the other
+buffered stores.
 
 With ``test_mode`` high the synchronizers and their retiming flops of both domains are bypassed. A domain's
 registers then take the reset at every edge at which its port is low and leave it at the first edge at which
@@ -512,11 +522,13 @@ leaves reset at edge j+4. Fewer than 16 such edges in a row never reset the link
 synchronizer is bounded by one period of its own clock (1.071 ns and 2.5 ns), so an overlap of the two
 resets at the ports of at most 12 core cycles never resets the link state, whatever the skew between the
 ports, and an overlap of 24 core cycles or more always does. A power-on reset therefore holds both ports low
-together for at least 24 core cycles and four fabric cycles, with the L2 in reset as well; the chip must not
+together for at least 24 core cycles and four fabric cycles, with the L2 in reset as well. The chip must not
 hold them low together for more than 12 core cycles unless it resets the L2 with them.
 
 A reset of the fabric domain alone clears the AHB registers to their reset values, which are then sent to
-the core domain. ``ahb_hreadyout`` is low while the fabric domain is in reset. The core domain keeps running.
+the core domain. The core domain keeps running. A transfer whose data phase is cycle s+1 completes at edge
+s+2 with no wait state, and a write in it is lost to the reset. ``ahb_hreadyout`` is low from edge s+2 until
+the domain leaves reset at edge r+4.
 
 Registers
 ---------
@@ -565,16 +577,31 @@ are ignored, and unused offsets read 0.
      - the counters as copied by the last snapshot
 
 The configuration registers (OWN_WINDOW, DRAIN_WM) are written at once, and reach the core domain by a
-handshake. CFG_BUSY is high from a write until the core domain uses the written values. A write during a
-handshake is carried by the next one. After a reset of the core domain alone, the fabric domain sends the
-current values again, with CFG_BUSY high until they are in use. Until then the core domain uses the reset
-values.
+handshake. The values land in the core domain at one core edge. The drain uses the new watermarks from the
+cycle after that edge, and the request scan uses the new window one cycle later. CFG_BUSY is high from a
+write until both are in use. A write during a handshake is carried by the next one.
+
+After a reset of the core domain alone, the core domain uses the reset values, and the fabric domain sends
+the current values again, with CFG_BUSY high until they are in use. CFG_BUSY rises at the third fabric edge
+after the core edge at which the core registers take the reset, or the fourth when a synchronizer stage
+resolves late. The core's ready level falls at that core edge, and two synchronizer stages and the CFG_BUSY
+register follow it in the fabric domain.
+
+After a reset of the fabric domain alone, CFG_BUSY reads 0, and the core domain uses the values from before
+the reset until the reset values land. At the rated clocks an acknowledgment left from before the reset is
+low by fabric edge r+4, where the domain leaves reset, because it falls within four core cycles of the drop
+of its request, at least two fabric cycles earlier. Two synchronizer stages (edges r+4 and r+5) and the
+request register then send the reset values at fabric edge r+6. In the core domain the first synchronizer
+stage takes the request at the first core edge after it, or the second when that stage resolves late, and
+the second stage and the capture register add one edge each. The values therefore land by the fourth core
+edge after fabric edge r+6, and the request scan uses the window one edge later. The core uses the reset
+values from the fifth core edge after fabric edge r+6 at the latest, which is before fabric edge r+9.
 
 A write of 1 to CTRL.SNAPSHOT starts a snapshot unless one is running. SNAP_BUSY is high until the COUNT
-registers hold the eight counters as they stood in one core cycle. A reset of the core domain during a
-snapshot delays it until the core domain leaves reset, and the copy then holds the counters after the reset.
-A reset of the fabric domain during a snapshot clears the COUNT registers, and the core side finishes the
-handshake on its own.
+registers hold the eight counters as they stood in one core cycle, with each event counted at the edge given
+in the table below. When the core domain is reset during a snapshot, the copy holds the counters of one core
+cycle, from before or after the reset. A reset of the fabric domain during a snapshot clears the COUNT
+registers, and the core side finishes the handshake on its own.
 
 Event counters, 32 bits each, wrapping:
 
@@ -583,22 +610,31 @@ Event counters, 32 bits each, wrapping:
 
    * - counter
      - counts
+     - counted at
    * - COUNT0
      - stores accepted (one or two per handshake)
+     - the second edge after the handshake's cycle
    * - COUNT1
      - stores merged into an existing entry
+     - the second edge after the store's placement cycle
    * - COUNT2
      - entries opened
+     - the second edge after the store's placement cycle
    * - COUNT3
      - entries drained (bank writes)
+     - the edge after the drain write (c+3 for a claim in cycle c)
    * - COUNT4
      - load replays, both pipes
+     - the second edge after the cycle of ``ldN_replay``
    * - COUNT5
      - ownership requests sent
+     - the edge that ends the cycle of ``own_req_valid``
    * - COUNT6
      - entries that lost ownership to a snoop
+     - the second edge after the snoop is applied (t+4 for a snoop sampled in cycle t)
    * - COUNT7
      - cycles with ``st0_ready`` low outside reset
+     - the second edge after that cycle
 
 Requests that meet
 ------------------

@@ -237,11 +237,13 @@ them.
   A pair accepted in cycle t counts as two waiting stores, and whether its st1 will wait is not
   foreseen. The skid register takes the next pair instead. With this rule every store is placed by
   cycle t+3. The other reading, in which ready falls in the cycle after a pair that writes one chunk
-  of two lines, leaves the skid register unused. It was not modelled.
+  of two lines, leaves the skid register unused. It was not modelled. The design takes that other
+  reading (Interface of l1d_store, Store ingest).
 - A grant sampled in cycle g waits in the granted state for the beat held in cycle g+1. A beat accepted
   at edge g+2 came after the grant and does not hold it.
 - A drain write that a snoop cancels still takes the line's banks at edge c+2, so a load on them
-  replays.
+  replays. This decision is the model's and not the design's. In the design a cancelled write takes no
+  bank, and a load on those banks is served.
 - The drain reads the entry RAM row at edge c+1 as it was before that edge's writes. A store placed in
   the claim cycle would be missed by that read, which is why it must open a new entry. The model finds
   the lost store when that rule is removed.

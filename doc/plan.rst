@@ -23,7 +23,7 @@ Units
      - job
    * - store ingest
      - ``sb_ingest``
-     - input and skid registers, merge-or-allocate for two stores, youngest-entry copy, tail pointer, entry
+     - input and store registers, merge-or-allocate for two stores, youngest-entry copy, tail pointer, entry
        RAM write port, registered ready and ``sb_empty``
    * - entry table
      - ``sb_entry_table``
@@ -84,17 +84,18 @@ Pipelines
 Store ingest
 ~~~~~~~~~~~~
 
-An accepted pair lands in the input register, and st0 and st1 are placed in the next cycle. st0 merges into
-the youngest entry when that entry holds its line and is not claimed by the drain, and otherwise opens an
-entry at the tail. st1 is judged against the youngest entry as st0 left it. The decision, the youngest-entry
-copy and the tail pointer form a single-cycle loop with no timing exception, because back-to-back stores to
-one line must coalesce at full rate. A registered copy of the youngest entry's line keeps the entry table's
-32:1 multiplexer out of that loop.
+A pair accepted in cycle t lands in the input register and then in the store register, from which st0 and st1
+are placed in cycle t+2. A st1 that waits is placed in cycle t+3. st0 merges into the youngest entry when that
+entry holds its line and is not claimed by the drain, and otherwise opens an entry at the tail. st1 is judged
+against the youngest entry as st0 left it. The decision, the youngest-entry copy and the tail pointer form a
+single-cycle loop with no timing exception, because back-to-back stores to one line must coalesce at full
+rate. A registered copy of the youngest entry's line keeps the entry table's 32:1 multiplexer out of that
+loop.
 
 When st0 and st1 write the same chunk of two lines, both would need the same lane pair of the entry RAM in
-one cycle, so st1 waits a cycle. Ready is registered and computed from the next state, and a skid register
-holds the pair that the registered ready still admits. A store is placed at most three cycles after its
-handshake, which gives the visibility bound of the interface.
+one cycle, so st1 waits a cycle. Ready is registered and computed from the next state. It is low in the cycle
+after such a pair is accepted, so no pair follows it into the store register while st1 waits. A store is
+placed at most three cycles after its handshake, which gives the visibility bound of the interface.
 
 Ownership
 ~~~~~~~~~
@@ -106,8 +107,8 @@ after they are sampled, in arrival order. A grant that arrives while a fill beat
 granted state until that beat is written.
 
 The outstanding-credit count, the generation bit and the snoop acknowledgment pipeline must survive a reset
-of the core domain alone, because the L2 keeps running. They are therefore reset only when both resets are
-low, through a third reset synchronizer whose input is the OR of the two active-low resets.
+of the core domain alone, because the L2 keeps running. They are therefore reset only by a power-on reset,
+which holds both reset ports low together for 16 core edges, each port sampled by a synchronizer of its own.
 
 Drain
 ~~~~~

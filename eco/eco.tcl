@@ -395,11 +395,39 @@ proc net_of_value {value} {
   error "no net of the base carries the wanted signal"
 }
 
+# Cells of the combinational cone that drives a net
+proc input_cone {net} {
+  set cone [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[dict exists $cone $inst] || [$master isBlock] || [is_sequential [$master getName]]} {
+      continue
+    }
+    dict set cone $inst 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return $cone
+}
+
 # Every load of every net of the old signal moves to the new signal, and the loads of its
-# complement to the new complement.
+# complement to the new complement. A load inside the new signal's own cone keeps the old one,
+# because moving it would close a loop; the check of the sinks below then finds any difference.
 proc substitute {old_value new_net} {
-  global base_nets_of mask inverter old_nets touched_nets new_cells
+  global base_nets_of mask inverter old_nets touched_nets new_cells log
   set moved 0
+  set cone [input_cone $new_net]
+  set kept 0
   foreach {value target} [list $old_value $new_net [expr {~$old_value & $mask}] ""] {
     if {![info exists base_nets_of($value)]} {
       continue
@@ -407,7 +435,12 @@ proc substitute {old_value new_net} {
     foreach net $base_nets_of($value) {
       set loads {}
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ni $new_cells} {
+        if {![$iterm isInputSignal] || [$iterm getInst] in $new_cells} {
+          continue
+        }
+        if {[dict exists $cone [$iterm getInst]]} {
+          incr kept
+        } else {
           lappend loads $iterm
         }
       }
@@ -425,6 +458,9 @@ proc substitute {old_value new_net} {
         incr moved
       }
     }
+  }
+  if {$kept} {
+    puts $log "  $kept loads in the new signal's own cone kept"
   }
   return $moved
 }

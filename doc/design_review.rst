@@ -21,15 +21,16 @@ bench runs are those of tb/l1d_store_tb.sv, named by their plusargs.
        accepted with two entries free, let further stores in while the input register was full, so a store
        was lost or reordered.
      - high
-     - Ready is registered and computed from the next state, with a skid register for the pair admitted in
-       the lag cycle. The worst-case visibility (three cycles) is stated in the interface.
+     - Ready is registered and computed from the next state. A pair passes from the input register to a
+       store register, from which it is placed, and ready is low in the cycle after a pair that writes one
+       chunk of two lines. The worst-case visibility (three cycles) is stated in the interface.
      - bench ``test=merge`` (same-chunk pairs to successive lines against a nearly full buffer, a load at
        the visibility bound), ``test=random``
    * - DR-2
      - ``sb_empty`` followed entry occupancy, so it was still high in the cycle after a handshake and a
        fence passed the store.
      - high
-     - ``sb_empty`` is registered and high only with no handshake in the cycle, empty input and skid
+     - ``sb_empty`` is registered and high only with no handshake in the cycle, empty input and store
        registers and no valid entry.
      - bench ``test=empty`` (a check in every cycle, and a fence right after a store)
    * - DR-3

@@ -125,10 +125,11 @@ module l1d_store_model #(
   int core_resets = 0;
 
   // LINK STATE
+  logic [19:0] link_samples = '0;  // both ports sampled low, bit n from n edges ago
   bit link_low = 0;
   bit link_seen_reset = 0;
-  int link_release = NEVER;
-  int link_low_since = 0;
+  int link_enter = NEVER;
+  int link_leave = NEVER;
   int outstanding = 0;
   int owed_credits = 0;
   int credits_since_reset = 0;
@@ -314,6 +315,8 @@ module l1d_store_model #(
   bit fabric_low = 0;
   int fabric_low_since = 0;
   int fabric_release = NEVER;
+  int fabric_enter = 2;           // first low sample to the reset in the registers
+  int fabric_leave = 4;           // first high sample to the first transfer taken
   bit fabric_seen_reset = 0;
   ahb_phase_t ahb_phase = NO_PHASE;
   logic [7:0] ahb_address_held;
@@ -426,15 +429,21 @@ module l1d_store_model #(
   endfunction
 
   function automatic bit link_running(int t);
-    return link_seen_reset && !link_low && t >= link_release + 4;
+    return link_seen_reset && !link_low && t >= link_leave;
   endfunction
 
+  // The outputs sampled at the edge that resets the link still show the state before it.
   function automatic bit link_judged();
-    return link_seen_reset && !(link_low && cycle < link_low_since + 3);
+    return link_seen_reset && cycle != link_enter;
+  endfunction
+
+  // The fabric registers take the reset at edge s+2 and leave it at edge r+4, or at s and r in test mode.
+  function automatic bit fabric_held(int t);
+    return t >= fabric_low_since + fabric_enter && (fabric_low || t < fabric_release + fabric_leave);
   endfunction
 
   function automatic bit fabric_running(int t);
-    return fabric_seen_reset && !fabric_low && fabric_release != NEVER && t >= fabric_release + 4;
+    return fabric_seen_reset && !fabric_held(t);
   endfunction
 
   function automatic void go_loose(string reason);
@@ -1640,7 +1649,7 @@ module l1d_store_model #(
     // The fill and eviction registers belong to the link, which a core reset alone leaves running.
     if (!link_judged())
       return;
-    if (!link_running(cycle) || cycle < link_release + 5) begin
+    if (!link_running(cycle) || cycle < link_leave + 1) begin
       if (fill_ready)
         fail("fill_ready high while the link is in reset");
       fill_offered_since = NEVER;
@@ -1694,7 +1703,7 @@ module l1d_store_model #(
     int pending = evict_last - evict_first;
     if (!link_judged())
       return;
-    if (!link_running(cycle) || cycle < link_release + 5) begin
+    if (!link_running(cycle) || cycle < link_leave + 1) begin
       if (evict_ready)
         fail("evict_ready high while the link is in reset");
       evict_offered_since = NEVER;
@@ -1714,7 +1723,7 @@ module l1d_store_model #(
       fail($sformatf("eviction request accepted in cycle %0d not answered in time", evict_accept[first]));
       evict_first++;
     end
-    if (!link_running(cycle) || cycle < link_release + 5)
+    if (!link_running(cycle) || cycle < link_leave + 1)
       return;
     if (evict_ready && evict_last - evict_first > 0) begin
       int newest = (evict_last - 1) % EVICT_SLOTS;
@@ -2244,28 +2253,28 @@ module l1d_store_model #(
 
   // FABRIC DOMAIN
   function automatic void fabric_step();
+    bit entering;
     if (!fabric_rst_n) begin
+      // a reset that returns before the last one has left keeps the registers in reset
       if (!fabric_low) begin
+        bit held = fabric_held(fabric_cycle);
+        fabric_enter = test_mode ? 0 : 2;
+        fabric_low_since = held ? fabric_cycle - fabric_enter : fabric_cycle;
         fabric_low = 1;
-        fabric_low_since = fabric_cycle;
         fabric_release = NEVER;
-        register_window = WINDOW_RESET;
-        register_low = low_reset();
-        register_high = high_reset();
-        widen_config(register_window, register_low, register_high);
-        snapshot_running = 0;
-        snapshot_taken = 0;
-        ahb_phase = NO_PHASE;
       end
-      if (fabric_cycle >= fabric_low_since + 3)
-        fabric_seen_reset = 1;
     end else if (fabric_low) begin
       fabric_low = 0;
       fabric_release = fabric_cycle;
+      fabric_leave = test_mode ? 0 : 4;
     end
-    if (!fabric_seen_reset || (fabric_low && fabric_cycle < fabric_low_since + 3))
+    entering = fabric_held(fabric_cycle) && !fabric_held(fabric_cycle - 1);
+    if (!fabric_seen_reset) begin
+      if (entering)
+        reset_registers();
       return;
-    if (fabric_low || fabric_cycle < fabric_release + 5) begin
+    end
+    if (fabric_held(fabric_cycle - 1)) begin
       if (ahb_hreadyout)
         fabric_fail("ahb_hreadyout high while the fabric domain is in reset");
     end
@@ -2315,12 +2324,49 @@ module l1d_store_model #(
       else
         ahb_phase = ahb_hwrite ? WRITE_PHASE : READ_PHASE;
     end
+
+    // A transfer in its data phase at edge s+2 completes at that edge, and the reset then
+    // clears what it wrote.
+    if (entering)
+      reset_registers();
+  endfunction
+
+  function automatic void reset_registers();
+    register_window = WINDOW_RESET;
+    register_low = low_reset();
+    register_high = high_reset();
+    widen_config(register_window, register_low, register_high);
+    snapshot_running = 0;
+    snapshot_taken = 0;
+    ahb_phase = NO_PHASE;
+    fabric_seen_reset = 1;
   endfunction
 
   always @(posedge fabric_clk) begin
     fabric_step();
     fabric_cycle++;
   end
+
+  // LINK RESET
+  // Let k be the first of 16 edges in a row at which both ports are sampled low. The link takes
+  // the reset at edge k+19 and leaves it at j+4, where j is the first edge with either port
+  // high, so it is held at edge t exactly when both were low at every edge from t-19 to t-4.
+  // In test mode the ports drive the link reset directly.
+  function automatic void update_link_reset();
+    bit held;
+    link_samples = {link_samples[18:0], !core_rst_n && !fabric_rst_n};
+    held = test_mode ? link_samples[0] : &link_samples[19:4];
+    if (held && !link_low) begin
+      link_low = 1;
+      link_enter = cycle;
+      link_leave = NEVER;
+      link_seen_reset = 1;
+      clear_link();
+    end else if (!held && link_low) begin
+      link_low = 0;
+      link_leave = cycle;
+    end
+  endfunction
 
   // CORE DOMAIN
   function automatic void core_step();
@@ -2339,17 +2385,7 @@ module l1d_store_model #(
       core_release = cycle;
       core_leave = test_mode ? 0 : 4;
     end
-    if (!core_rst_n && !fabric_rst_n) begin
-      if (!link_low) begin
-        link_low = 1;
-        link_low_since = cycle;
-        clear_link();
-      end
-      link_seen_reset = 1;
-    end else if (link_low) begin
-      link_low = 0;
-      link_release = cycle;
-    end
+    update_link_reset();
 
     make_visible();
     place_stores();

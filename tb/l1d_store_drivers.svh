@@ -245,6 +245,7 @@
   bit grants_held = 0;
   bit credits_held = 0;
   bit fill_on_request = 0;
+  bit l2_in_reset = 1;
   bit hold_lines_on = 0;
   bit hold_line [longint];
 
@@ -289,7 +290,7 @@
 
   task automatic drive_link();
     bit sent;
-    if (own_req_valid === 1'b1 && (core_rst_n || fabric_rst_n))
+    if (own_req_valid === 1'b1 && !l2_in_reset)
       take_request(int'(own_req_entry), own_req_gen, longint'(own_req_line), tb_cycle - 1);
     if (snp_ack === 1'b1)
       acks_seen++;
@@ -342,6 +343,14 @@
       snp_line <= 34'(random_chunk());
     end
   endtask
+
+  // A reset of the L2 drops every request and credit that it holds.
+  function automatic void reset_l2();
+    requests.delete();
+    manual_grants.delete();
+    credit_due.delete();
+    snoops.delete();
+  endfunction
 
   // FILL AND EVICTION
   typedef struct {

@@ -282,13 +282,17 @@
   endtask
 
   // RESETS
+  // A power-on reset holds both ports low together for 32 core cycles with the L2 in reset.
   task automatic power_on();
     logic [31:0] identity;
+    l2_in_reset = 1;
+    reset_l2();
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
-    wait_cycles(12);
+    wait_cycles(32);
     fabric_rst_n = 1'b1;
     core_rst_n = 1'b1;
+    l2_in_reset = 0;
     wait_cycles(8);
     ahb_read(8'h00, identity);
     if (identity[31:8] != 24'h1D5B04 || identity[7:0] < 8'd24 || identity[7:0] > 8'd48)

@@ -109,8 +109,10 @@
                            release_cycle, last_pair_cycle, release_cycle));
     wait_empty(200);
 
-    // back to functional mode through a full reset, with ahb_hreadyout low from the first low sample
+    // back to functional mode through a power-on reset, with ahb_hreadyout low from the first low sample
     @(negedge fabric_clk);
+    l2_in_reset = 1;
+    reset_l2();
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     for (int t = 0; t < 3; t++) begin
@@ -119,9 +121,10 @@
         model.fail($sformatf("test mode, fabric_rst_n sampled low %0d fabric edges ago: ahb_hreadyout %b", t + 1, ahb_hreadyout));
     end
     test_mode = 1'b0;
-    wait_cycles(12);
+    wait_cycles(32);
     fabric_rst_n = 1'b1;
     core_rst_n = 1'b1;
+    l2_in_reset = 0;
     wait_cycles(8);
     wait_configured(60);
     store_line(line + 1, 0);

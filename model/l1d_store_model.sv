@@ -2371,12 +2371,18 @@ module l1d_store_model #(
   // CORE DOMAIN
   function automatic void core_step();
     if (!core_rst_n) begin
+      // A reset sampled again before the registers have run since the last release is the same
+      // reset, so the generation changes only once.
       if (!core_low) begin
+        int enter = test_mode ? 1 : 3;
+        bit continued = core_seen_reset && core_release + core_leave > cycle + enter - 2;
         core_low = 1;
-        core_low_since = cycle;
         core_release = NEVER;
-        core_enter = test_mode ? 1 : 3;
-        clear_core();
+        if (!continued) begin
+          core_low_since = cycle;
+          core_enter = enter;
+          clear_core();
+        end
       end
       if (cycle >= core_low_since + core_enter)
         core_seen_reset = 1;

@@ -352,6 +352,45 @@
     snoops.delete();
   endfunction
 
+  // CREDIT BOUND AT THE PORTS
+  // Requests sampled up to an edge, less the credits sampled before it, counted since the L2
+  // left reset. A request in the cycle of a returning credit cannot have used that credit.
+  int port_requests = 0;
+  int port_credits = 0;
+  int port_excess = 4;
+  int port_full_cycles = 0;       // cycles with four requests outstanding
+
+  always @(posedge core_clk) begin
+    if (l2_in_reset) begin
+      port_requests = 0;
+      port_credits = 0;
+      port_excess = 4;
+    end else begin
+      if (own_req_valid === 1'b1)
+        port_requests++;
+      if (port_requests - port_credits > port_excess) begin
+        port_excess = port_requests - port_credits;
+        model.fail($sformatf("%0d ownership requests outstanding at the ports (%0d sent, %0d credits returned)",
+                             port_excess, port_requests, port_credits));
+      end
+      if (port_requests - port_credits == 4)
+        port_full_cycles++;
+      if (own_credit === 1'b1)
+        port_credits++;
+    end
+  end
+
+  // OVERLAP OF THE TWO RESETS
+  // the longest run of core edges with both ports sampled low since the last clear
+  int both_low_run = 0;
+  int both_low_longest = 0;
+
+  always @(posedge core_clk) begin
+    both_low_run = !core_rst_n && !fabric_rst_n ? both_low_run + 1 : 0;
+    if (both_low_run > both_low_longest)
+      both_low_longest = both_low_run;
+  end
+
   // FILL AND EVICTION
   typedef struct {
     int           frame;

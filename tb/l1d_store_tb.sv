@@ -236,6 +236,7 @@ module l1d_store_tb;
   `include "../tests/cases/ahb.svh"
   `include "../tests/cases/core_reset.svh"
   `include "../tests/cases/fabric_reset.svh"
+  `include "../tests/cases/reset_overlap.svh"
   `include "../tests/cases/random.svh"
   `include "../tests/cases/counterexamples.svh"
   `include "../tests/cases/link.svh"

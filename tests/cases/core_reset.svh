@@ -54,6 +54,7 @@
     configure(8, 8, 24);
     reset_in_snapshot();
     reset_in_test_mode(BASE + 40);
+    test_reset_overlap();
   endtask
 
   // A core reset at several points of a snapshot in traffic. The copy must hold the counters

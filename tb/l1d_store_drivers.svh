@@ -537,6 +537,8 @@
   int ahb_completed = 0;
   logic [31:0] ahb_result [int];
   bit ahb_error [int];
+  int ahb_done_edge [int];
+  bit ahb_through_reset = 0;      // a master outside the fabric reset, which waits on hready alone
 
   function automatic bit real_transfer(ahb_request_t request);
     return !request.other && request.trans[1];
@@ -544,7 +546,7 @@
 
   always @(posedge fabric_clk) begin
     fabric_tb_cycle++;
-    if (!fabric_rst_n) begin
+    if (!fabric_rst_n && !ahb_through_reset) begin
       // a transfer cut by the reset ends without data
       if (ahb_address_active) begin
         ahb_result[ahb_address_request.id] = '0;
@@ -562,6 +564,7 @@
       if (ahb_data_active) begin
         ahb_result[ahb_data_request.id] = ahb_hrdata;
         ahb_error[ahb_data_request.id] = ahb_hresp;
+        ahb_done_edge[ahb_data_request.id] = fabric_tb_cycle;
         ahb_completed++;
         ahb_data_active = 0;
       end
@@ -578,7 +581,7 @@
         end
       end
     end
-    if (!ahb_address_active && ahb_queue.size() > 0 && fabric_rst_n
+    if (!ahb_address_active && ahb_queue.size() > 0 && (fabric_rst_n || ahb_through_reset)
         && !(ahb_data_active && ahb_data_request.size != 3'd2)) begin
       ahb_address_request = ahb_queue.pop_front();
       ahb_address_active = 1;

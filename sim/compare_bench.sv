@@ -20,8 +20,9 @@ module compare_bench;
   always #(core_period / 2.0) core_clk = ~core_clk;
   always #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
 
+  // power-on reset, both ports low together for 14 fabric cycles (about 32 core cycles)
   initial begin
-    repeat (8) @(negedge fabric_clk);
+    repeat (14) @(negedge fabric_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
@@ -154,10 +155,11 @@ module compare_bench;
     fabric_trace = $fopen(fabric_file, "w");
   end
 
-  // CORE OUTPUTS, FROM THE FIRST CYCLE WITH ST0_READY HIGH
-  // The count moves at the falling edge, so every step at a rising edge sees it settled.
+  // CORE OUTPUTS, FROM THE FIRST CYCLE WITH ST0_READY HIGH AFTER THE RELEASE
+  // The count moves at the falling edge, so every step at a rising edge sees it settled. A ready
+  // register can read high before the reset reaches it, so the count waits for the release.
   always @(negedge core_clk) begin
-    if (cycle < 0 && st0_ready === 1'b1)
+    if (cycle < 0 && core_rst_n && st0_ready === 1'b1)
       cycle = 0;
     else if (cycle >= 0)
       cycle++;
@@ -366,7 +368,7 @@ module compare_bench;
     end
   end
 
-  // FABRIC OUTPUTS, FROM THE FIRST CYCLE WITH AHB_HREADYOUT HIGH
+  // FABRIC OUTPUTS, FROM THE FIRST CYCLE WITH AHB_HREADYOUT HIGH AFTER THE RELEASE
   // The configuration is written long before the first store. The snapshot and the counter
   // reads come after the last core cycle of the run, so no transfer depends on the phase
   // between the clocks.
@@ -385,7 +387,7 @@ module compare_bench;
   endtask
 
   always @(negedge fabric_clk) begin
-    if (fabric_cycle < 0 && ahb_hreadyout === 1'b1)
+    if (fabric_cycle < 0 && fabric_rst_n && ahb_hreadyout === 1'b1)
       fabric_cycle = 0;
     else if (fabric_cycle >= 0)
       fabric_cycle++;

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -55,18 +55,18 @@
+@@ -56,18 +56,18 @@
      "data": [],
      "seconds": 40,
      "plusargs": [
@@ -59,7 +59,7 @@
    // CORE RESET
    bit core_low = 0;
    int core_low_since = 0;
-@@ -140,7 +145,6 @@
+@@ -141,7 +146,6 @@
    bit grant_stale = 0;
    bit generation_known = 0;
    bit generation = 0;
@@ -67,7 +67,7 @@
    bit grant_waiting = 0;
    int grant_entry;
    bit grant_generation;
-@@ -149,6 +153,19 @@
+@@ -150,6 +154,19 @@
    longint snoop_line_waiting;
    int request_stall = 0;
  
@@ -87,7 +87,7 @@
    // STORES
    longint store_line [STORE_SLOTS];
    int store_line_id [STORE_SLOTS];
-@@ -335,8 +352,6 @@
+@@ -338,8 +355,6 @@
        load_state[k][0] = NO_LOAD;
        load_state[k][1] = NO_LOAD;
      end
@@ -96,7 +96,7 @@
      for (int i = 0; i < 8; i++) begin
        event_count[i] = 0;
        counter_unsure[i] = 0;
-@@ -1213,6 +1228,11 @@
+@@ -1222,6 +1237,11 @@
      int sampled = cycle - 1;
      if (verbose)
        $display("model %0d: snoop of line %h sampled in cycle %0d applies", cycle, snoop_line_waiting, sampled);
@@ -108,7 +108,7 @@
      for (int q = entry_head; q < entry_alloc; q++) begin
        int e = slot(q);
        if (entry_state[e] != OWNED || entry_line[e] != snoop_line_waiting)
-@@ -1231,13 +1251,33 @@
+@@ -1240,13 +1260,33 @@
        end else if (entry_claim_max[e] <= sampled - 1) begin
          // written and freed before the snoop applies
        end else if (entry_claim_min[e] >= sampled && entry_claim_max[e] <= sampled + 1) begin
@@ -145,7 +145,7 @@
    // LOAD REQUEST, COMPARE, ARRAY READ AND ANSWER
    function automatic void record_load(int pipe);
      int k = cycle & 7;
-@@ -1911,14 +1951,58 @@
+@@ -1920,14 +1960,58 @@
        fail("st0_ready low with every entry drained and no store waiting");
    endfunction
  
@@ -209,7 +209,7 @@
    endfunction
  
    // RESETS
-@@ -2033,6 +2117,10 @@
+@@ -2042,6 +2126,10 @@
      old_grants_due = ungranted_count;
      request_stall = 0;
      core_resets++;
@@ -220,7 +220,7 @@
    endfunction
  
    function automatic void clear_link();
-@@ -2050,8 +2138,8 @@
+@@ -2059,8 +2147,8 @@
      evict_first = evict_last;
      evict_ignore_until = cycle + EVICT_BOUND + 4;
      snoop_waiting = 0;
@@ -231,7 +231,7 @@
    endfunction
  
    // REQUESTS WAITING FOR THEIR GRANTS
-@@ -2096,7 +2184,7 @@
+@@ -2105,7 +2193,7 @@
        credits_since_reset++;
      end
      if (snp_valid && link_running(cycle))
@@ -240,7 +240,7 @@
      grant_waiting = own_grant_valid && link_running(cycle);
      grant_stale = grant_waiting && take_grant(int'(own_grant_entry), own_grant_gen);
      grant_entry = int'(own_grant_entry);
-@@ -2473,6 +2561,8 @@
+@@ -2515,6 +2603,8 @@
               evictions_checked, grants_dropped, ahb_transfers);
      if (loads_early > 0)
        $display("model: %0d loads saw a store accepted less than three cycles before them", loads_early);
@@ -259,9 +259,9 @@
    int grant_delay = 2;
    int grant_jitter = 0;
    int grant_after_fill = 0;
-@@ -291,8 +292,10 @@
+@@ -292,8 +293,10 @@
      bit sent;
-     if (own_req_valid === 1'b1 && (core_rst_n || fabric_rst_n))
+     if (own_req_valid === 1'b1 && !l2_in_reset)
        take_request(int'(own_req_entry), own_req_gen, longint'(own_req_line), tb_cycle - 1);
 -    if (snp_ack === 1'b1)
 +    if (snp_ack === 1'b1) begin
@@ -273,7 +273,7 @@
        own_credit <= 1'b1;
 --- a/tb/l1d_store_tb.sv
 +++ b/tb/l1d_store_tb.sv
-@@ -239,31 +239,60 @@
+@@ -240,31 +240,60 @@
    `include "../tests/cases/random.svh"
    `include "../tests/cases/counterexamples.svh"
    `include "../tests/cases/link.svh"

@@ -1070,14 +1070,25 @@ puts $log "nets rerouted: $rerouted"
 global_route -end_incremental -allow_congestion
 write_db $eco_dir/${design_name}_global.odb
 
-# The base's wires stay. On a design with wires the router's first three passes route only the nets
-# that have none, here the nets that the patch touched, and keep every other wire as the base routed
-# it, so the ECO's routing costs one such pass (runs/route_resume.rst) and not a route of the block.
-# The first trial of this on layout_fourth stopped on DRT-1231 at the scan input of an untouched base
-# flop (runs/eco_trial.rst); if it comes back, the error names the pin.
-set droute_iterations 0
+# Every signal wire goes and the router starts from the guides, as the base's own route did. On a
+# routed base the router stopped on DRT-1231 at pins that the patch never touched (the scan input of a
+# base flop on layout_fourth, runs/eco_trial.rst, and an entry RAM data pin when the base of
+# layout_twelfth was routed again, runs/layout_twelfth.rst).
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+puts $log "wires removed before detailed routing: $stripped"
+
+# The base's count of passes, unless the ECO sets its own
+set droute_iterations 64
 if {[info exists ::env(ECO_DROUTE_ITERATIONS)]} {
   set droute_iterations $::env(ECO_DROUTE_ITERATIONS)
+} elseif {[info exists ::env(FLOW_DROUTE_ITERATIONS)]} {
+  set droute_iterations $::env(FLOW_DROUTE_ITERATIONS)
 }
 puts "detailed route from [clock format [clock seconds] -format %T]"
 detailed_route -output_drc $eco_dir/drc.rpt -droute_end_iter $droute_iterations -verbose 1

@@ -1,4 +1,4 @@
-// Core and fabric resets that overlap while the L2 runs, and the shortest power-on reset of the link.
+// Core and fabric resets that overlap while the L2 runs, long resets of one domain, and the shortest power-on reset of the link.
 
   // The L2 answers each request with its grant and its credit 20 to 60 cycles later, so four
   // requests are outstanding most of the time while stores stream in.
@@ -106,6 +106,29 @@
     expect_drain(what, release_cycle, requests_before);
   endtask
 
+  // One port held low for longer than 16 edges, the other high throughout.
+  task automatic long_reset_alone(string what, bit core, int length);
+    int release_cycle;
+    int requests_before;
+
+    store_source = 2;
+    wait_cycles(300);
+    both_low_longest = 0;
+    if (core) begin
+      core_rst_n = 1'b0;
+      wait_cycles(length);
+      core_rst_n = 1'b1;
+    end else
+      fabric_reset(length);
+    release_cycle = tb_cycle + 1;
+    requests_before = requests_seen;
+    $display("cases: %s: released in cycle %0d, %0d requests outstanding at the ports",
+             what, release_cycle, port_requests - port_credits);
+    if (both_low_longest != 0)
+      model.fail($sformatf("bench: %s: both ports low at %0d edges", what, both_low_longest));
+    expect_drain(what, release_cycle, requests_before);
+  endtask
+
   task automatic test_reset_overlap();
     random_setup(34'h2_4500_0000, 24);
     foreach (pool[i])
@@ -122,6 +145,10 @@
     // OVERLAP AT EITHER END OF THE CORE RESET
     overlapping_resets("fabric reset over the start of a core reset", 300, 11, -6, 6);
     overlapping_resets("fabric reset over the end of a core reset", 300, 11, 6, 4);
+
+    // EACH RESET ALONE, LONGER THAN THE OVERLAP THAT RESETS THE LINK
+    long_reset_alone("core reset alone of 40 cycles", 1, 40);
+    long_reset_alone("fabric reset alone of 20 fabric cycles", 0, 20);
 
     // THE 16-EDGE RULE
     both_low_edges("15 edges with both ports low", 15, 0, 0, 0);

@@ -482,7 +482,9 @@ flops without a reset before it reaches the domain. Both edges of the domain's r
 its clock and timed. Let s be the first edge at which the port is sampled low. The domain's registers take the
 reset at edge s+2, or at s+3 when the port falls just ahead of edge s.
 Let r be the first edge at which a released reset is sampled high. The domain leaves reset at edge r+4. A
-transfer sampled at edge r+4 or later is taken, and any earlier one is ignored. Registered ready outputs rise
+transfer sampled at edge r+4 or later is taken, and any earlier one is ignored. On the AHB-Lite port an
+ignored transfer, sampled from edge s+2 on, waits with ``ahb_hreadyout`` low and completes with OKAY at edge
+r+5, a read returning the ID register and a write having no effect. Registered ready outputs rise
 at edge r+4 at the earliest, so the first store handshake can be sampled at edge r+5.
 
 Until a reset reaches the domain's registers, the domain runs on. A request, an acknowledgment or a drain
@@ -495,6 +497,7 @@ buffered stores.
 With ``test_mode`` high the synchronizers and their retiming flops of both domains are bypassed. A domain's
 registers then take the reset at every edge at which its port is low and leave it at the first edge at which
 it is high. Registered ready outputs rise at that edge, and the first transfer can be sampled at the next.
+The link state takes the reset at every ``core_clk`` edge at which both ports are low.
 
 A reset of the core domain alone clears the entries, the ingest registers, the load pipes, the counters and
 the core copy of the configuration. Buffered stores are lost. The data array keeps its contents. The L2 link

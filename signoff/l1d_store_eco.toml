@@ -42,79 +42,74 @@ start = "build/flow/final/l1d_store.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "u_ownership.ack_later*",
-  "rebuffer32703",
-  "rebuffer32594",
-  "rebuffer32593",
-  "rebuffer32589",
-  "place23241",
-  "_89024_",
-  "place31116",
-  "place22912",
-  "place22911",
-  "place22910",
-  "place22909",
-  "place22908",
-  "place22907",
-  "place22906",
-  "place22905",
-  "place22904",
-  "place22903",
-  "place22902",
-  "place22901",
-  "place22900",
-  "place22899",
-  "place22898",
-  "place22897",
-  "place22896",
-  "place21812",
-  "place21811",
-  "place21810",
-  "place21809",
-  "place21808",
-  "_54037_",
-  "_54036_",
-  "_54035_",
-  "_54034_",
-  "_54033_",
-  "_54032_",
-  "_54031_",
-  "_54030_",
-  "_54029_",
-  "_54028_",
-  "_50746_",
-  "_54026_",
-  "_54025_",
-  "_50744_",
-  "_53998_",
-  "_53996_",
-  "_54024_",
-  "_54023_",
-  "_50742_",
-  "_54022_",
-  "_54021_",
-  "_54019_",
-  "_54017_",
-  "_54016_",
-  "_54013_",
-  "_54012_",
-  "_54011_",
-  "_54010_",
-  "_54009_",
-  "_54008_",
-  "_50747_",
-  "_53997_",
-  "_54007_",
-  "_54006_",
-  "_54005_",
-  "_53999_",
-  "_54003_",
-  "_54002_",
-  "_54001_",
-  "_54000_",
-  "_86639_",
-  "_86638_",
-  "_86637_",
-  "place19839",
+  "hold32925",
+  "load_slew31823",
+  "wire31822",
+  "place19484",
+  "place19483",
+  "place19482",
+  "place19481",
+  "place19480",
+  "place19479",
+  "place19478",
+  "place19477",
+  "place19476",
+  "place19475",
+  "place19474",
+  "place19473",
+  "place19472",
+  "place19471",
+  "_54124_",
+  "_54121_",
+  "_54107_",
+  "_54091_",
+  "_54123_",
+  "_54122_",
+  "_54120_",
+  "_54119_",
+  "_54118_",
+  "_54117_",
+  "_54095_",
+  "_54078_",
+  "_54116_",
+  "_54115_",
+  "_54114_",
+  "_54082_",
+  "_54080_",
+  "_54075_",
+  "_54113_",
+  "_54112_",
+  "_54111_",
+  "_50765_",
+  "_54110_",
+  "_54109_",
+  "_50760_",
+  "_54108_",
+  "_54106_",
+  "_54105_",
+  "_54104_",
+  "_54081_",
+  "_54103_",
+  "_54102_",
+  "_54079_",
+  "_50759_",
+  "_54099_",
+  "_54098_",
+  "_54097_",
+  "_50761_",
+  "_54096_",
+  "_50763_",
+  "_50758_",
+  "_54090_",
+  "_54089_",
+  "_50764_",
+  "_54088_",
+  "_54087_",
+  "_54086_",
+  "_50766_",
+  "_54085_",
+  "_88837_",
+  "_86534_",
 ]
 reason = "the snoop hold is a functional ECO on the frozen layout, which adds gates and two flops and changes no cell, pin or clock buffer of the base"
 

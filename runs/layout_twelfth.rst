@@ -1,0 +1,144 @@
+Twelfth layout: the link reset and ahb_hreadyout mends
+=======================================================
+
+Two RTL faults were found by simulation at the ports. Any overlap of ``core_rst_n`` and ``fabric_rst_n``,
+however short, cleared the link reset synchronizer (it was cleared by the OR of the two ports), so a core
+reset alone with a short fabric reset inside it reset the credit count, the generation and the snoop
+acknowledgments while the L2 ran. The credits and grants that then came back drove the counts below zero,
+and the block stopped sending requests for good, or sent more than four. And ``ahb_hreadyout`` fell in cycle
+s+1 of a fabric reset, one edge before the reset reached the registers, so a transfer in that data phase
+waited through the whole reset and read the ID register.
+
+Commit 4e42630 mends both. ``link_reset`` samples each port through a plain two-flop synchronizer of its
+own in the core domain and asserts the link reset only after 16 consecutive edges with both low (the
+Interface, section Resets, gives the rule and the bounds at the ports), and ``ahb_hreadyout`` is
+``ready_q`` alone. The machine that held layout_eleventh's build had been replaced, so the build folder was
+empty, and a fresh run of the flow of 41d15bf on the new RTL, in a build folder of its own, gave the new
+layout::
+
+    make route NUM_THREADS=14 FLOW_ROUTE_REPAIR=1 FLOW_DROUTE_ITERATIONS=1
+
+Two routing passes instead of layout_eleventh's three were chosen to leave time for both revisions'
+sign-off; layout_eleventh's third pass had taken its violations from 15,431 to 14,628 only.
+
+Synthesis, placement and clock tree
+-----------------------------------
+
+Synthesis gave 52,333 cells with 8,735 flops (layout_eleventh 52,343 and 8,718; ``link_reset`` adds 21
+flops and replaces the 4 of the former link synchronizer). Sign-off's size check counts 52,317 cells,
+against the locked plan of 50,000 and its bar of 75,000. The floorplan is unchanged (core 174.474 x
+209.250 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - layout_eleventh
+     - layout_twelfth
+   * - placement: setup at SS, TNS, area
+     - -2.85 ps, -3.86 ps, 22,530 um2
+     - -0.21 ps, -0.21 ps, 22,549 um2
+   * - tree: hold buffers (HB4xp67), setup at SS, TNS
+     - 3,171, -46.5 ps, -1.51 ns
+     - 3,130, -34.2 ps, -9.60 ns
+   * - testhold: endpoints, buffers
+     - 177, 154
+     - 40, 13
+
+Before the testhold stage the capture mode's worst hold miss was the new path from ``fabric_rst_n`` into
+the link reset's fabric synchronizer (-286.6 ps at SS); 13 buffers took the mode to +10.0 ps.
+
+Global route and its repairs
+----------------------------
+
+The first global route overflowed 2,192 gcells (GRT's table: M6 1,580, M4 353; layout_eleventh 2,910),
+and the repairs after it took setup from -256.2 ps (TNS -433.4 ns) to -184.7 ps (-252.3 ns) with 171
+design-rule buffers, 116 setup buffers and 1,084 resized cells. Hold repair found 670 endpoints at -114.7 ps
+and inserted 794 HB4xp67 buffers, to -33.7 ps. The flow's second full global route (the workaround of
+layout_eleventh) overflowed 2,206 gcells by ``scripts/probes/congestion_bins.py`` (2,324 for the first),
+without layout_eleventh's return of overflow to the north-west corner, and left setup at -229.4 ps (TNS
+-236.6 ns) behind an entry RAM read enable, and hold at -11.9 ps.
+
+Detailed routing
+----------------
+
+Antenna repair found no violation. Two passes took 26 minutes with 14 threads, a peak of 34.7 GB, and left
+44,166 and 11,630 violations, 1,492 of them shorts (33 on M6), with 1.400 m of wire: the fewest of any
+layout after two passes (layout_eleventh 50,852 and 15,431).
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 11630.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0    536     21    454      2    380      4     53      0     33      3      6
+    eolKeepOut           0   3237      0    786      0   1250      0    243      0     39      0      3
+    [INFO DRT-0267] cpu time = 05:19:23, elapsed time = 00:25:52, memory = 29249.05 (MB), peak = 34663.90 (MB)
+
+Further rows of the router's schedule (``make reroute`` with rows 2 to 8 and a deadline) stopped during the
+router's set-up on the routed database, before any row ran::
+
+    [ERROR DRT-1231] Pin u_entry_ram.g_lane\[7\].u_lane.u_macro/wdata_in[53] does not have access point
+
+This is the error that stopped the ECO's first routing on layout_fourth's wires (runs/eco_trial.rst), so the
+ECO script routes from the guides of every net again (below). The layout is the two-pass route.
+
+Timing at the flow's extraction
+-------------------------------
+
+The final database's report (``build/flow/final/timing.rpt``) gives setup -300.5 ps at SS (TNS -367.7 ns)
+and hold -3.5 ps. The worst setup path runs from load pipe 1's stage-1 way register to the read enable of
+entry RAM lane 7, through two hold buffers of 164.3 and 196.9 ps that the hold repairs put there, since
+lane 7's clock arrives late (the open item of the entry RAM lanes' clock taps)::
+
+     164.27 1501.80 v hold32608/Y (HB4xp67_ASAP7_75t_R)
+     196.85 1926.43 v hold32510/Y (HB4xp67_ASAP7_75t_R)
+       6.31 1932.74 v u_entry_ram.g_lane[7].u_lane.u_macro/ren_in (fakeregfile_64x64)
+     -300.48   slack (VIOLATED)
+
+The project's own checks
+------------------------
+
+On the final database, the four-state reset check (now with a power-on reset of 12 fabric cycles) and the
+scan shift through all 16 chains pass, and the reset structure check passes its five items, among them the
+two added for this change: no register reads both reset ports through logic in functional mode, and the
+credit count's reset comes from ``u_link_reset.rst_n_q``, which reads 16 sample bits. On the RTL of
+6de1df4 both new items fail (two registers read both ports; the reset comes from ``stage4_q``, one bit),
+and ``link_overlap`` fails on a copy with ``OVERLAP`` 8. The layout check passes 15 of 18 items
+(layout_eleventh 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout_eleventh
+     - layout_twelfth
+   * - ``core_clk`` skew, slow and fast (limit 107.1 ps)
+     - 230.4 and 170.4 ps
+     - 164.8 and 127.1 ps
+   * - ``core_clk`` insertion delay, slow and fast (limit 450 ps)
+     - 713.4 and 473.5 ps
+     - 668.5 and 416.3 ps (fast passes)
+   * - utilization at final, SLVT cells
+     - 63.7%, 3.29%
+     - 63.6%, 3.29%
+
+The picture (``doc/layout.png``) was drawn from this run's GDS by ``flow/layout_image.py``. Its first
+attempt went through ``scripts/run_checks.sh`` without the build's variables, so make saw a changed global
+route stamp and started the global route again. It was stopped before it wrote a database, but the first
+global route's log and congestion report were overwritten; the figures above were read from them before.
+
+Snoop-hold ECO
+--------------
+
+``make eco`` ran on this base with 14 threads and ``FLOW_DROUTE_ITERATIONS=1``. The netlist patch found
+1,442 sinks that differ, moved 159 loads of the drain write and 85 of the snoop rows, kept one load in each
+of two rows on the old signal because it lies in the new signal's own cone (the drain's claim reads the
+snoop of the head; moving it closed a loop), copied 175 cells of cones and swept 68 base cells, and ended
+with no sink that differs. The two new flops join chain 14 on leaf ``clknet_leaf_47_core_clk_regs``. Cells
+added: 177, none moved, so the frozen check's ``eco_cells`` is 177 against 300. The ``[frozen]`` exceptions
+name the 68 swept cells of this base.
+
+After the incremental global route of 164 nets, the script removed every signal wire and routed from the
+guides (see the reroute above for why). Two passes took 27.5 minutes with a peak of 35.9 GB and left
+44,350 and 12,376 violations (base 44,166 and 11,630), 1,693 of them shorts (36 on M6), with 1.403 m of
+wire. ``flow/finish.py`` streamed its GDS in 2.5 minutes.

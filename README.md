@@ -17,13 +17,16 @@ of detailed routing left 14,628 violations, 64 of them M6 shorts (runs/layout_el
 
 ## RTL freeze
 
-The RTL is frozen at commit 99e661d. From then on an RTL change needs a reason from a report, a review or a
-failing test, and coverage runs in CI.
+The RTL was frozen at commit 99e661d. From then on an RTL change needs a reason from a report, a review or a
+failing test, and coverage runs in CI. The RTL built now is that of commit 4e42630, changed for two
+faults that the bench shows failing on the frozen RTL: the link state is reset only by a power-on reset
+(the Interface, section Resets), and `ahb_hreadyout` stays high until a fabric reset reaches the registers
+(runs/layout_twelfth.rst).
 
 | item | value |
 | --- | --- |
 | `ENTRIES` | 42 |
-| cells at synthesis | 52,343 (8,718 flops) |
+| cells at synthesis | 52,333 (8,735 flops) at 4e42630 |
 | standard-cell area (LEF) | 7,349 um2 |
 | macro area | 13,108 um2 (16 macros) |
 | core | 174.474 x 209.250 um, 56.0% utilization, 1.199:1 |
@@ -46,7 +49,7 @@ and setup got worse; routing, timing, slew, clock slew, port skew, IR drop, DRC 
 | fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction of layout_fifth; not read again) | layout_fifth |
 | hold, also at FF | no violation | -34.3 ps at SS, -45.7 ps at TT, -69.4 ps at FF (4, 8 and 21 endpoints); layout_tenth -78.1 and -101.1 ps (54 and 555); removal met | layout_eleventh |
 | equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_eleventh |
-| size | about 50,000 cells | 52,343 at synthesis (RTL freeze) | flow/synth |
+| size | about 50,000 cells (locked plan 50,000, bar 75,000) | 52,317 by sign-off's size check, snoop-hold revision 52,182; both pass | layout_twelfth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
 | starting utilization | 56% | 56.0%; 63.7% routed (check-layout) | `make check-layout`, layout_eleventh |
 | SLVT share | at most 25% of cells | 3.29% of cells, 2.79% of area | `make check-layout`, layout_eleventh |

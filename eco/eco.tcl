@@ -266,7 +266,21 @@ proc base_signatures {} {
       continue
     }
     set value [base_value $net]
-    if {$value != 0 && $value != $mask} {
+    if {$value == 0 || $value == $mask} {
+      continue
+    }
+
+    # A register's or a port's own net comes first, since a gate's net may agree with it on every
+    # pattern and still differ.
+    set driver [$net getFirstOutput]
+    set source [expr {[llength [$net getBTerms]] > 0}]
+    if {$driver ne "NULL"} {
+      set master [[$driver getInst] getMaster]
+      set source [expr {[$master isBlock] || [is_sequential [$master getName]]}]
+    }
+    if {$source} {
+      set base_nets_of($value) [linsert [expr {[info exists base_nets_of($value)] ? $base_nets_of($value) : {}}] 0 $net]
+    } else {
       lappend base_nets_of($value) $net
     }
   }
@@ -564,6 +578,15 @@ proc base_net_for {eco_net} {
   }
   set value [eco_value $eco_net]
   set inverse [expr {~$value & $mask}]
+
+  # A net of the same name and signature comes first. Another net that agrees on every pattern may
+  # still differ (on the base of layout_twelfth a NOR of core_reset_n with a rare term stood first
+  # for core_reset_n, and the drain's write_pending took it).
+  set same [$block findNet $eco_net]
+  if {$same ne "NULL" && [base_value $same] == $value} {
+    set built($eco_net) $same
+    return $same
+  }
   if {$value != 0 && $value != $mask && [info exists base_nets_of($value)]} {
     set built($eco_net) [lindex $base_nets_of($value) 0]
     return $built($eco_net)

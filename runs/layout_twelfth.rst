@@ -127,6 +127,60 @@ attempt went through ``scripts/run_checks.sh`` without the build's variables, so
 route stamp and started the global route again. It was stopped before it wrote a database, but the first
 global route's log and congestion report were overwritten; the figures above were read from them before.
 
+Sign-off
+--------
+
+``signoff run signoff/l1d_store.toml --out build/signoff/full --record -j 7`` ran from commit d6e3446 on
+this build, beside the ECO's routing, and took 34 minutes. It ended::
+
+    SIGNOFF OPEN l1d_store (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lock check compared the locked limits (50,000 planned cells) and passed, and the size check counted
+52,317 cells. Equivalence, the RTL comparison, all 24 gate-level runs, crossings (8 of 8, with the new
+reason of the reset crossing), mutants, coverage, power and the constraints checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout_eleventh
+     - layout_twelfth
+   * - setup at SS
+     - -254.9 ps, 4,056 endpoints, 152.7 ns
+     - -300.5 ps, 4,845 endpoints, 367.8 ns
+   * - setup at TT
+     - met
+     - -30.6 ps, 2 endpoints (``evict_valid`` to ``evict_ready``)
+   * - hold at SS, TT, FF
+     - -34.3, -45.7, -69.4 ps (4, 8, 21)
+     - -3.5, -26.3, -37.7 ps (1, 9, 55), at the counters' snapshot registers
+   * - slew over the limit at SS
+     - 417 pins, 731.9 ps
+     - 662 pins, 677.5 ps, and one pin 0.4 fF over its capacitance limit
+   * - clock-pin slew at TT
+     - 160.4 ps, 97 pins
+     - 221.1 ps, 121 pins
+   * - port-register skew at SS
+     - 92.8 ps, 124 registers
+     - 80.8 ps, 88 registers
+   * - IR drop, VDD and VSS
+     - 6.36%, 4.90%
+     - 6.36%, 4.90%
+   * - routing check: rule markers, shorts, opens
+     - 14,326, 1,873, 0
+     - 11,286, 1,367, 0
+   * - LVS shorts, DRC rules with markers
+     - 727, 13
+     - 581, 11
+   * - power
+     - 159.0 mW
+     - 158.6 mW
+
+Hold improved because the second global route no longer brought the store ports' overflow back. Setup got
+worse at the entry RAM lanes, whose late clock draws hold buffers onto their address and enable paths.
+Every open item stands in signoff/pending with this run's figure.
+
 Snoop-hold ECO
 --------------
 

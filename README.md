@@ -34,36 +34,35 @@ faults that the bench shows failing on the frozen RTL: the link state is reset o
 
 ## Targets
 
-Figures come from the flow of commit 41d15bf (the row floorplan with a gap between the bank rows, M7 over
-the entry RAMs, the testhold stage, the kit's hold buffer and hold repair after global routing) and the
-runs named. The last full sign-off run is part of runs/layout_eleventh.rst, which built that flow from the
-floorplan in a build folder of its own and ran three routing passes; rows that name layout_tenth come from
-the sign-off of the flow of 3674324 (runs/layout_tenth.rst). layout_eleventh's sign-off ended `SIGNOFF
-OPEN`, with 20 groups passing and routing, IR drop, DRC, LVS, slack, clocks and electrical open, the same
-groups as layout_tenth's. The block is **not signed off**. Against layout_tenth, routing and hold improved
-and setup got worse; routing, timing, slew, clock slew, port skew, IR drop, DRC and LVS are open.
+Figures come from runs/layout_twelfth.rst, which ran the flow of commit 41d15bf (the row floorplan with a
+gap between the bank rows, M7 over the entry RAMs, the testhold stage, the kit's hold buffer and hold repair
+after global routing) on the RTL of 4e42630 with two routing passes, in a build folder of its own, and signed
+it off with signoff 1.6d from commit d6e3446. Its sign-off ended `SIGNOFF OPEN`, with 21 groups
+passing and routing, IR drop, DRC, LVS, slack, clocks and electrical open, the same groups as
+layout_eleventh's. The block is **not signed off**. Against layout_eleventh, routing, hold and the tree's
+skew improved and setup got worse.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -254.9 ps at SS (4,056 endpoints, 152.7 ns in all) behind one net that the second global route stretched; layout_tenth -105.0 ps (707, 17.3 ns) | layout_eleventh |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -300.5 ps at SS (4,845 endpoints, 367.8 ns in all) into entry RAM lane 7's read enable behind two hold buffers; -30.6 ps at TT (2 endpoints); layout_eleventh -254.9 ps (4,056, 152.7 ns) | layout_twelfth |
 | fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction of layout_fifth; not read again) | layout_fifth |
-| hold, also at FF | no violation | -34.3 ps at SS, -45.7 ps at TT, -69.4 ps at FF (4, 8 and 21 endpoints); layout_tenth -78.1 and -101.1 ps (54 and 555); removal met | layout_eleventh |
-| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_eleventh |
+| hold, also at FF | no violation | -3.5 ps at SS, -26.3 ps at TT, -37.7 ps at FF (1, 9 and 55 endpoints); layout_eleventh -34.3, -45.7 and -69.4 ps; removal met | layout_twelfth |
+| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_twelfth |
 | size | about 50,000 cells (locked plan 50,000, bar 75,000) | 52,317 by sign-off's size check, snoop-hold revision 52,182; both pass | layout_twelfth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
-| starting utilization | 56% | 56.0%; 63.7% routed (check-layout) | `make check-layout`, layout_eleventh |
-| SLVT share | at most 25% of cells | 3.29% of cells, 2.79% of area | `make check-layout`, layout_eleventh |
-| clock-pin slew at TT | 60 ps (sign-off) | 160.4 ps, 97 of 8,718 pins over, worst at `fill_ready` (layout_tenth 124.8 ps, 88) | layout_eleventh |
-| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 92.8 ps, 124 of 1,506 over at SS (layout_tenth 95.1 ps, 198) | layout_eleventh |
-| clock skew, `core_clk` | 10% of the period (plan) | 230.4 ps slow, 170.4 ps fast (final database, placement parasitics) | `make check-layout`, layout_eleventh |
-| insertion delay | 450 ps (plan) | 713.4 ps slow, 473.5 ps fast (final database, placement parasitics) | `make check-layout`, layout_eleventh |
+| starting utilization | 56% | 56.0%; 63.6% routed (check-layout) | `make check-layout`, layout_twelfth |
+| SLVT share | at most 25% of cells | 3.29% of cells, 2.86% of area | `make check-layout`, layout_twelfth |
+| clock-pin slew at TT | 60 ps (sign-off) | 221.1 ps, 121 of 8,735 pins over, worst at `u_ingest.store_lanes[12]` (layout_eleventh 160.4 ps, 97) | layout_twelfth |
+| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 80.8 ps, 88 of 1,507 over at SS (layout_eleventh 92.8 ps, 124) | layout_twelfth |
+| clock skew, `core_clk` | 10% of the period (plan) | 164.8 ps slow, 127.1 ps fast (final database, placement parasitics; layout_eleventh 230.4 and 170.4) | `make check-layout`, layout_twelfth |
+| insertion delay | 450 ps (plan) | 668.5 ps slow, 416.3 ps fast (final database, placement parasitics; layout_eleventh 713.4 and 473.5) | `make check-layout`, layout_twelfth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 14,628 router violations after three passes, 64 M6 shorts (layout_tenth 31,445 and 305); routing check 14,326 rule markers and 1,873 shorts, no open net (layout_tenth 31,117 and 6,295); 727 LVS shorts (700); DRC markers in 13 judged rules (17) | layout_eleventh |
-| static IR drop | within 3% per rail | 6.36% VDD, 4.90% VSS, at the entry RAM row (layout_ninth 5.46%, 4.49%) | layout_eleventh |
-| power | (none) | 159.0 mW at the workload's activity | layout_eleventh |
-| sustained store rate | 2.0 stores a cycle | 2.00 | layout_ninth (bench) |
-| coverage | 90% of lines and branches | 100% and 100% | layout_eleventh |
-| mutants | signoff's bars | pass (one control mutant survives, 94) | layout_eleventh |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 11,630 router violations after two passes, 33 M6 shorts (layout_eleventh 14,628 and 64 after three); routing check 11,286 rule markers and 1,367 shorts, no open net (14,326 and 1,873); 581 LVS shorts (727); DRC markers in 11 judged rules (13) | layout_twelfth |
+| static IR drop | within 3% per rail | 6.36% VDD, 4.90% VSS, at the entry RAM row, as on layout_eleventh (layout_ninth 5.46%, 4.49%) | layout_twelfth |
+| power | (none) | 158.6 mW at the workload's activity | layout_twelfth |
+| sustained store rate | 2.0 stores a cycle | 2.00 | layout_twelfth (bench) |
+| coverage | 90% of lines and branches | 100% and 100% | layout_twelfth |
+| mutants | signoff's bars | pass (one control mutant survives, 94) | layout_twelfth |
 | ECO cells | at most 300 added or moved | 183 cells added (2 flops), none moved, 73 dead gates swept (`eco_cells` = 183 by the frozen check) | runs/eco_trial.rst |
 
 Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
@@ -74,106 +73,82 @@ estimates.
 Closed:
 
 - the specification (`doc/interface.rst`) and plan (`doc/plan.rst`), the design review table
-  (`doc/design_review.rst`, DR-1 to DR-18, including the five cases of the second review) and the
-  floorplan notes;
+  (`doc/design_review.rst`, DR-1 to DR-20) and the floorplan notes; the Interface, the Integration notes,
+  the Plan and the Protocol models were read against the RTL and corrected where they were false or left a
+  rule to guess (among them the power-on reset of the link, the clock ratio that the configuration and
+  snapshot handshakes need, and `ahb_hreadyout` in a fabric reset);
 - the Murphi models of the L2 link (with replacement and two entries of one line) and of the store
   pipeline, and the two broken-L2 variants that must fail (`make model`, `make model-broken`);
-- the RTL of every unit, frozen at 99e661d;
-- the bench: all twelve runs pass through `signoff run --only lock,design,bench`; coverage 100% of lines
-  and branches, in CI from the freeze on;
+- the RTL of every unit, frozen at 99e661d and changed at 4e42630 for two faults: a core reset and a fabric
+  reset that overlapped for any time reset the L2 link's state while the L2 ran (the block hung or exceeded
+  its four credits), and `ahb_hreadyout` fell one edge before a fabric reset reached the registers;
+- the bench: all twelve runs pass through `signoff run --only lock,design,bench`, among them cases of
+  overlapping resets while the L2 runs (a fabric reset of one and of two fabric cycles inside a core reset,
+  overlaps at either end, 15 edges of overlap, the 16-edge power-on reset) with a check in every cycle that
+  at most four requests are outstanding, and an AHB read and write in cycle s+1 of a fabric reset; each of
+  these fails on the RTL of 6de1df4; coverage 100% of lines and branches;
 - the project's own checks: four-state reset simulation, scan shift through all 16 chains, the reset
-  structure check, the layout check, and the cycle-exact comparison against 690b5d3
+  structure check (which also finds raw resets combined ahead of a register and a link reset that counts
+  fewer than 16 edges), the layout check, and the cycle-exact comparison against 690b5d3
   (runs/compare_base.rst). Each was seen to fail on a bad input;
-- full `signoff run`s with `--record` on seven layouts (runs/signoff_first.rst, runs/signoff_third.rst,
-  runs/signoff_fourth.rst, runs/layout_fifth.rst, runs/layout_sixth.rst, runs/layout_ninth.rst,
-  runs/layout_tenth.rst) and an eighth on layout_eleventh (runs/layout_eleventh.rst); every open item of
-  the last one stands in signoff/pending;
+- the size check against the locked plan of 50,000 cells (bar 75,000): 52,317 cells for the base and
+  52,182 for the snoop-hold revision;
+- full `signoff run`s with `--record` on nine layouts, the last on layout_twelfth (runs/layout_twelfth.rst);
+  every open item of it stands in signoff/pending;
 - `make signoff` of the base from a clean checkout of cabff07: 4 hours 47 minutes at 14 threads with
-  four routing passes, 65 minutes of it sign-off (runs/layout_fifth.rst). It reproduced layout_fourth up
-  to the first routing pass;
-- on layout_sixth, which ran the flow again from a541176 after the build folder was lost and reproduced
-  layout_fifth up to the fourth routing pass: equivalence, the RTL comparison, every gate-level run, power,
-  structure, crossings, mutants, the grid, the macros and the constraints checks pass;
+  four routing passes, 65 minutes of it sign-off (runs/layout_fifth.rst);
 - the snoop-hold ECO's RTL and bench patches (`eco/`): `test=snoop_hold` fails on the base RTL and passes
-  with every other run on the ECO RTL (runs/eco_bench.rst); the ECO on layout_fourth is routed and
-  streamed to GDS, and its routed database passes sign-off's equivalence and frozen checks and the scan
-  shift through all 16 chains (runs/eco_trial.rst).
+  with every other run on the ECO RTL (runs/eco_bench.rst), and the ECO's bench passes on the RTL of
+  4e42630.
 
 Open:
 
-- routing on the row floorplan. layout_tenth (runs/layout_tenth.rst) kept the rows of banks 4.32 um
-  apart (DR-20) and overflowed 7,994 gcells at global route; its routing check counted 31,117 rule
-  markers and 6,295 shorts, 19,977 of the markers in the north-west corner, where the store ports, their
-  input registers and 1,756 BUFx2 hold buffers stand. In layout_eleventh (runs/layout_eleventh.rst) hold
-  repair takes the kit's HB4xp67 hold buffer: the tree stage inserted 3,171 buffers against 7,746, and the
-  global route overflowed 2,910 gcells (the corner 50 against 7,448). What remains is M6 over the south
-  row of banks in chunk 3 (about 1,700 gcells between x 140 and 160 um). The hold repair after global
-  routing (763 buffers, -195.9 to -2.6 ps) put buffers on the store port inputs again, and the global route
-  after it overflowed 5,079 gcells, 1,645 of them in the corner; setup went to -225.9 ps there. Three
-  routing passes on it left 50,852, 15,431 and 14,628 violations, 64 of them M6 shorts (layout_tenth
-  31,445 and 305, layout_ninth 17,919 and 106), spread over the west half where the logic stands. The later
-  rows of the router's schedule (`make reroute`) have not run on the row floorplan;
+- routing on the row floorplan. layout_twelfth's global route overflowed 2,192 gcells (M6 1,580, over the
+  south row of banks in chunk 3), 2,206 after the hold repair and the second global route; two routing
+  passes left 44,166 and 11,630 violations, 33 of them M6 shorts, and sign-off's routing check counted
+  11,286 rule markers and 1,367 shorts over the west half where the logic stands. Further rows of the
+  router's schedule on the routed database (`make reroute`) stop at once on DRT-1231 at an entry RAM data
+  pin, so no pass after the second has run on this layout;
+- timing at sign-off of layout_twelfth: setup -300.5 ps at SS (4,845 endpoints, 367.8 ns) into entry RAM
+  lane 7's read enable, behind two hold buffers (164 and 197 ps) that the hold repairs put on that path
+  because the lane's clock arrives late; 662 pins over the slew limit at SS (worst 677.5 ps); hold -3.5 ps
+  at SS, -26.3 ps at TT and -37.7 ps at FF (1, 9 and 55 endpoints). No timing repair runs on the routed
+  database yet;
+- repair after global routing: the hold repair there prices changed nets by placement over the global
+  route's parasitics read back from SPEF. Its legalization inside an incremental global route crashed the
+  router (segmentation fault in GlobalRouter::addDirtyNet), so the flow legalizes the hold buffers alone
+  and routes the design again, which loses part of the repaired setup (layout_twelfth: -184.7 ps after
+  setup repair, -229.4 ps after the second route);
+- the entry RAM lanes' clock taps: no leaf near lanes 5 to 7 has a driver within 50 um, so they arrive
+  late and their address and enable paths need hold buffers that cost setup (above). A repeater of their
+  own near the lanes has not been tried;
 - hold at the store ports: their minimum input delay of 0 counts from a reference register's clock pin,
   and the 5% derates on some 570 ps of clock on both sides, with no common-path credit, ask some 60 ps of
-  each store input (layout_tenth: reference at 500.4 ps early, capture at 566.2 ps late at `st0_data[5]`).
-  The input and store gates of the ingest unit hang below five delay buffers that the whole north half of
-  the tree shares; clocking them earlier within the port-register skew limit has not been tried;
-- repair after global routing: design-rule and setup repair run outside an incremental global route
-  (layout_eleventh: setup -136.6 to -110.3 ps at SS in 16 minutes). The hold repair there prices changed
-  nets by placement over the global route's parasitics read back from SPEF. Its legalization inside an
-  incremental global route crashed the router (segmentation fault in GlobalRouter::addDirtyNet), so the
-  flow legalizes the hold buffers alone and routes the design again, which loses the repaired timing
-  (above). Hold misses after routing sit behind clock branches that cross the array (layout_ninth: one net
-  of load pipe 1's stage-4 tree, 229.8 ps on one stage);
-- the entry RAM lanes' clock taps: the bound on the first tap ran in layout_ninth and changed nothing for
-  the lanes, since no leaf near lanes 5 to 7 has a driver within 50 um; they arrive 73 ps later at global
-  route than with placement parasitics. A repeater of their own near the lanes has not been tried;
-- test-mode removal from `fabric_rst_n`: the `testhold` stage repaired it after layout_tenth's tree (25
-  endpoints, -296.0 ps at SS, 89 buffers, +104.3 ps after); at that layout's sign-off, it is no longer among the misses;
-- routing, missed on three layouts of the column floorplan. One routing pass left 244,408 violations on
-  layout_second, 206,767 on layout_third and 93,689 on layout_fourth; on the same global route six passes
-  left 22,030 (layout_sixth), and thirteen further passes of the new `reroute` stage, one at a time on
-  layout_sixth's routed database, took them to 11,377 before a pass that rips up all nets raised them to
-  51,809 (runs/reroute_sixth.rst). The M6 shorts over the entry RAM columns (2,759 at best) do not fall:
-  the west region between the core edge and the columns (48 um) did not hold the ingest, the entry table
-  and the load pipes, a third of the byte masks went east of the columns, and 474 wires crossed the lowest
-  west lane on M6 against 373 tracks (runs/floorplan_row.rst). Twelve placement trials
-  (runs/placement_density.rst) and a density of 0.70 (runs/layout_seventh.rst) did not help. The flow
-  therefore puts the entry RAMs in one row over the array (DR-19): its global route after the clock tree
-  overflows 2,872 gcells against 47,157, with a tenth less wire, and its first routing pass left 49,950
-  violations against 93,689 (a trial; the passes after the first have not run);
-- timing at sign-off of layout_eleventh: setup -254.9 ps at SS (4,056 endpoints, 152.7 ns) behind a
-  BUFx3 net of 331.8 ps that the second global route stretched, and 417 pins over the slew limit at SS
-  (worst 731.9 ps); hold -34.3 ps at SS, -45.7 ps at TT and -69.4 ps at FF (4, 8 and 21 endpoints), at
-  the load pipes' stage-4 scan inputs. layout_tenth's was setup -105.0 ps and hold -78.1 ps at SS,
-  -101.1 ps at FF. No timing repair runs on the routed database yet;
-- the clock tree against sign-off's clock-pin slew (160.4 ps against 60 at TT, 97 pins, on layout_eleventh;
-  124.8 ps and 88 pins on layout_tenth; 335.3 ps and 1,674 pins on the columns) and port-register skew
-  (92.8 ps against 53.6 at SS, 124 registers; layout_tenth 95.1 ps, 198), and the layout check's skew
-  (230.4 ps slow, 170.4 ps fast) and insertion delay (713.4 ps slow, 473.5 ps fast) on layout_eleventh's
-  final database with placement parasitics. On the column floorplan, each
-  entry row's clock gate drives registers 150 um apart; a trial that clones such gates
-  (runs/cts_split.rst) cut the clock pins over 60 ps at placement parasitics from 1,201 to 168, the hold
-  buffers by 2,001 and the global route's hold miss from -359.5 to -107.8 ps, but setup TNS at global
-  route grew from -537.1 to -882.6 ns. Cloning only the gates outside the entry table gave -127.2 ps of
-  hold and -810.0 ns of setup TNS at global route, so the flow uses neither. On the row floorplan the
-  load pipes' stage-4 branches, with 272 registers each along the array, take about 243 ps below their
-  gates, and the tree builder delays every other branch by two to ten delay buffers to match them; moving
-  the gates to their registers and two trims of the delay buffers did not shorten the tree by more than
-  some 25 ps (runs/tree_trials.rst). A gate for each row of banks (an RTL change) and a strong buffer at
-  the clock pin, 120 um from the tree's root, have not been tried;
-- static IR drop: 6.37% on VDD at lane 5 and 4.91% on VSS at lane 4 on layout_tenth, against 3%, with M7 pairs of the entry RAMs' own every 5.4 um
-  (layout_ninth 5.46% VDD at lane 5, 4.49% VSS). The assumed bump plan's last row of VDD pads stands at
-  y 175 um, below the entry RAM row. A trial with the row back at y 179.28 um overflowed 11,603 gcells at
-  global route (three threads, not comparable one for one);
-- the snoop-hold ECO's sign-off: it was routed on layout_fourth with one pass (95,466 router
-  violations), and no full sign-off run of the ECO has been made. Its script now keeps the base's wires
-  and routes only the nets that the patch touched (doc/eco.rst); that version has not run;
+  each store input. The input and store gates of the ingest unit hang below five delay buffers that the
+  whole north half of the tree shares; clocking them earlier within the port-register skew limit has not
+  been tried;
+- the clock tree against sign-off's clock-pin slew (221.1 ps against 60 at TT, 121 pins, on layout_twelfth)
+  and port-register skew (80.8 ps against 53.6 at SS, 88 registers), and the layout check's skew (164.8 ps
+  slow, 127.1 ps fast) and slow insertion delay (668.5 ps). On the row floorplan the load pipes' stage-4
+  branches, with 272 registers each along the array, take about 243 ps below their gates, and the tree
+  builder delays every other branch by two to ten delay buffers to match them; moving the gates to their
+  registers and two trims of the delay buffers did not shorten the tree by more than some 25 ps
+  (runs/tree_trials.rst). A gate for each row of banks (an RTL change) and a strong buffer at the clock
+  pin, 120 um from the tree's root, have not been tried. On the column floorplan a trial that cloned the
+  entry rows' clock gates (runs/cts_split.rst) cut the hold buffers but grew setup TNS, so the flow does
+  not clone them;
+- static IR drop: 6.36% on VDD at lane 5 and 4.90% on VSS at lane 4 on layout_twelfth, against 3%, with M7
+  pairs of the entry RAMs' own every 5.4 um. The assumed bump plan's last row of VDD pads stands at y 175
+  um, below the entry RAM row. A trial with the row back at y 179.28 um overflowed 11,603 gcells at global
+  route (three threads, not comparable one for one);
+- DRC (markers in 11 judged rules) and LVS (581 shorts), both from the unfinished detailed routing;
+- routing on the column floorplan, missed on three layouts (runs/floorplan_row.rst,
+  runs/reroute_sixth.rst, runs/placement_density.rst, runs/layout_seventh.rst); the flow therefore puts
+  the entry RAMs in one row over the array (DR-19);
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
-- the ECO in `make signoff`: the target now builds and signs off the ECO too, and no clean-checkout run
-  of that has been made. The ECO's base is the base flow's final database, which the row floorplan
-  reached in layout_ninth, layout_tenth and layout_eleventh; the ECO has not run on any of them.
+- `make signoff` from a clean checkout with the ECO: not run on the row floorplan; layout_twelfth's
+  figures come from stage targets run one after another in one build folder (runs/layout_twelfth.rst).
 
 ## Building and testing
 

@@ -351,6 +351,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 2,910; 5,079 after the second route
      - 14,628 after pass 2
      - 23,231 (tree)
+   * - :doc:`layout_twelfth`
+     - 4e42630
+     - 42
+     - link reset and ``ahb_hreadyout`` mends, flow of 41d15bf from synthesis, two routing passes, sign-off, snoop-hold ECO
+     - 52,333
+     - -34.2 after the tree; -184.7 at global route (repaired), -229.4 after the second route; -300.5 at the flow's extraction and at sign-off
+     - -367.8 (sign-off)
+     - -3.5 ps at SS, -37.7 ps at FF (sign-off), 3,130 buffers at the tree, 794 after global route
+     - 2,192; 2,206 after the second route
+     - 11,630 after pass 1
+     - 23,268 (tree)
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

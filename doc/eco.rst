@@ -73,7 +73,8 @@ random, in three parts with a one in a half, an eighth and seven eighths of the 
 is directed: each entry gets a slice in which a snoop of its own line meets a grant for it, which random
 patterns almost never give. Buses draw their values from a shared pool in part of the patterns, so that
 line compares hit. A net of the base and a net of the ECO netlist with the same signature are taken as
-the same signal.
+the same signal. A net that agrees with another on every pattern may still differ from it, so a net of the
+ECO net's own name comes first, and otherwise a register's or a port's own net before the nets of gates.
 
 The patch is made in three steps:
 
@@ -81,7 +82,9 @@ The patch is made in three steps:
   selects the bank data of eight macros), so the loads of every base net with the old function move to the
   new one. ``drain_write`` becomes ``write_pending`` at no cost. Each snoop gets one ``OA21x2`` with the
   head's row select and a shared ``NOR2x1`` of the claim and ``write_pending``. The claim is taken from the
-  enable pin of the claimed line's clock gate.
+  enable pin of the claimed line's clock gate. A load that lies in the new signal's own cone, such as the
+  input of a buffer that carries the old snoop to its mask, keeps the old signal, since moving it would
+  close a loop.
 - **Cone copy.** The sinks that still differ (the data pins of ``write_pending`` and ``snp_ack``) and the
   two new flops get copies of their fan-in cones from the ECO netlist, gate by gate, cut at every net that
   the base already has. Buffers are not copied, and an inverted match costs an inverter.
@@ -100,24 +103,21 @@ For the layout, fillers are taken out within 8 um of the new cells, every cell o
 their own names, and the sites between a new cell and the edges of a filler that it covers get
 single-site ``ECO_FILLER_`` cells of the same implant. ``filler_placement`` is not used, since the
 legaliser takes fillers for free space and laid new ones over those returned. Global routing runs
-incrementally on the nets that gained or lost a pin, whose wires are removed. Detailed routing keeps every
-other wire of the base: on a design with wires the router's first passes route only what has none, so one
-pass (``ECO_DROUTE_ITERATIONS``, 0 by default) routes the touched nets and leaves the base's routing as it
-was. The ECO's routing was first run that way on layout_fourth, where it stopped on DRT-1231 at the scan
-input of an untouched base flop, and then from the guides of every net with all signal wires removed,
-which took the time and memory of a whole-block route (runs/eco_trial.rst). Since the base now routes
-further than one pass (runs/reroute_sixth.rst), the script keeps the base's wires again; that version
-has not run yet.
+incrementally on the nets that gained or lost a pin. Every signal wire is then removed and detailed routing
+starts from the guides of all nets, with the base's count of passes (``FLOW_DROUTE_ITERATIONS``, or
+``ECO_DROUTE_ITERATIONS`` for the ECO alone). Routing on the base's wires stopped on DRT-1231 at pins that
+the patch never touched, at the scan input of a base flop on layout_fourth (runs/eco_trial.rst) and at an
+entry RAM data pin when layout_twelfth's own routed database was routed further (runs/layout_twelfth.rst).
 
 The sign-off configuration of the ECO freezes ports, pins, outline, the clock tree and the placement of the
-base. Its ``[frozen]`` exceptions are the two new flops, which join clock leaves, and the 73 base gates and
-buffers that the sweep removes, copied from the list that ``make eco`` prints.
+base. Its ``[frozen]`` exceptions are the two new flops, which join clock leaves, and the 68 base gates and
+buffers that the sweep removes on layout_twelfth, copied from the list that ``make eco`` prints.
 
 Cell budget
 -----------
 
-The specification allows 300 cells added or moved. The netlist patch of the base layout on this machine
-adds these cells and moves none of the base:
+The specification allows 300 cells added or moved. The netlist patch of layout_twelfth adds these cells
+and moves none of the base:
 
 .. list-table::
    :header-rows: 1
@@ -130,17 +130,16 @@ adds these cells and moves none of the base:
      - 42
    * - ``NOR2x1`` of claim and ``write_pending``
      - 1
-   * - inverters for the complements that the base lacks
-     - 96
    * - gates copied from the ECO netlist (``write_pending`` and ``snp_ack`` data)
-     - 42
+     - 44
+   * - inverters for the complements that the base lacks
+     - 88
    * - total
-     - 183
+     - 177
 
-The figures of the last run are in the ECO run record (section "Netlist patch"). 62 gates of the base lose
-their loads and are swept. Fill cells are counted apart. The inverters are most of the cost,
-and an ``AOI21`` on the complement of the old snoop would save most of the 42 that
-follow the snoop masks.
+68 gates of the base lose their loads and are swept. Fill cells are counted apart. The inverters are most
+of the cost, and an ``AOI21`` on the complement of the old snoop would save most of the 42 that follow the
+snoop masks.
 
 Make targets
 ------------
@@ -179,8 +178,7 @@ limits and modes as the base and a ``[frozen]`` table against the base's final d
 Open points
 -----------
 
-- The ECO's detailed routing keeps the base's wires and routes the touched nets in one pass; this
-  version of the script has not run yet, and the base's routing is not clean.
+- The ECO's detailed routing starts from the guides, so it is not clean where the base's routing is not.
 - The ``[frozen]`` exceptions name the swept gates of the base database. A base built from other settings
   sweeps other names, and the list must follow it.
 - A run with ``ECO_STAGE=logic`` writes the final database, so ``make eco`` sees it as up to date. That

@@ -170,14 +170,16 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 | `make check-layout`, `make check-resets`, `make check-floorplan` | the project's own layout, reset and floorplan checks |
 | `make power-sources` | the IR feed points of the assumed bump plan, from the power grid |
 | `make eco-source`, `make eco-synth`, `make eco-bench` | the snoop-hold revision: patched copy of the sources under `build/eco`, its synthesis, and its bench through `signoff/l1d_store_eco.toml` |
-| `make eco`, `make eco-gds`, `make eco-equiv` | the ECO's patch on the base's final database, routed incrementally on the touched nets, its GDS, and its equivalence with the ECO synthesis |
+| `make eco`, `make eco-gds`, `make eco-equiv` | the ECO's patch on the base's final database, globally routed incrementally on the touched nets and then routed in detail from the guides of every net, its GDS, and its equivalence with the ECO synthesis |
 | `make eco-signoff`, `make eco-sim-scan` | the ECO's full `signoff run --record` and its scan shift, both part of `make signoff` |
 
 `NUM_THREADS` (default 8) sets the flow's threads, and runs repeat exactly only at a fixed count. A stage
 runs again when the content of its inputs changes, the routing stage also when `FLOW_DROUTE_ITERATIONS` changes, and the `reroute` stage when `FLOW_REROUTE_ROWS` or `FLOW_REROUTE_DEADLINE` changes. `FLOW_ROUTE_REPAIR=0` leaves out the repair after
-global routing, `FLOW_ROUTE_HOLD=0` leaves the hold repair out of it (runs/layout_eleventh.rst), and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of 41d15bf, `.ci/run` (`make check`) passed in 26.5 minutes (1,589 s) on this machine
-with an empty `HOME` (4 passed, 0 failed), beside a flow run and over the 20 minutes aimed at, and its
-placement reproduced layout_eleventh's (WNS -2.85 ps, TNS -3.86 ps, 22,530 um2).
+global routing, `FLOW_ROUTE_HOLD=0` leaves the hold repair out of it (runs/layout_eleventh.rst), and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of 9967732, `.ci/run` (`make check`) passed in 15.2 minutes (912 s) on this machine
+with an empty `HOME` (4 passed, 0 failed), beside the snoop-hold ECO's routing, and its placement
+reproduced layout_twelfth's (WNS -0.21 ps, TNS -0.21 ps, 22,549 um2). `ECO_DROUTE_ITERATIONS` sets the
+ECO's routing passes apart from the base's. A target that reads a built stage, such as `check-layout` or
+`layout-image`, must be given the variables that built it, or the changed stamps run the stages again.
 
 ## Layout of the repository
 

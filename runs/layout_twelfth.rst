@@ -184,15 +184,71 @@ Every open item stands in signoff/pending with this run's figure.
 Snoop-hold ECO
 --------------
 
-``make eco`` ran on this base with 14 threads and ``FLOW_DROUTE_ITERATIONS=1``. The netlist patch found
-1,442 sinks that differ, moved 159 loads of the drain write and 85 of the snoop rows, kept one load in each
-of two rows on the old signal because it lies in the new signal's own cone (the drain's claim reads the
-snoop of the head; moving it closed a loop), copied 175 cells of cones and swept 68 base cells, and ended
-with no sink that differs. The two new flops join chain 14 on leaf ``clknet_leaf_47_core_clk_regs``. Cells
-added: 177, none moved, so the frozen check's ``eco_cells`` is 177 against 300. The ``[frozen]`` exceptions
-name the 68 swept cells of this base.
+``make eco`` first ran on this base with 14 threads and ``FLOW_DROUTE_ITERATIONS=1``. The netlist patch
+found 1,442 sinks that differ, moved 159 loads of the drain write and 85 of the snoop rows, copied 175
+cells of cones, swept 68 base cells, and ended with no sink that differs on its 2,048 patterns. In two rows
+the net that carries the old snoop to the new mask is a buffer of another net of the same signature, so
+moving every load closed a loop through the buffer, and the next signature pass recursed without end (seen
+on the testhold database with ``ECO_STAGE=logic``). Such loads now keep the old signal (commit 1797bd5).
 
 After the incremental global route of 164 nets, the script removed every signal wire and routed from the
-guides (see the reroute above for why). Two passes took 27.5 minutes with a peak of 35.9 GB and left
-44,350 and 12,376 violations (base 44,166 and 11,630), 1,693 of them shorts (36 on M6), with 1.403 m of
-wire. ``flow/finish.py`` streamed its GDS in 2.5 minutes.
+guides (see the reroute above for why): two passes in 27.5 minutes with a peak of 35.9 GB, 44,350 and
+12,376 violations. Its sign-off, stopped after 15 minutes, failed the ECO's equivalence and RTL checks and
+six of its gate-level runs::
+
+    FAIL  equiv        4 of 6 items passed
+            fail registers: 4533 of 8736 registers' next states differ from the synthesised netlist
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 1 of 8779 registers' next states differ from the RTL: u_drain.write_pending
+    FAIL  gatesim      18 of 24 items passed
+
+The cone copy had given ``write_pending`` the next state ``AND2(claim, _14267_)``, where ``_14267_`` is
+a NOR of ``core_reset_n`` with a rare term. It agreed with ``core_reset_n`` on every pattern and came first
+in the list of nets of that signature. The script now takes a net of the ECO net's own name first, and
+otherwise a register's or port's own net before the nets of gates (commit acca832). On the same base the
+logic stage then gave ``AND2(claim, core_reset_n)``, and sign-off's ``equiv`` and ``rtl`` checks passed on
+it (6 of 6 and 7 of 7, with ``--only``), before the full ECO ran again.
+
+The second ``make eco`` ran with 8 threads beside the base's sign-off and the CI run. The netlist patch gave
+the same counts (177 cells added, none moved, 68 swept, the same 68 names, which the ``[frozen]``
+exceptions list), and the two new flops join chain 14 on leaf ``clknet_leaf_47_core_clk_regs``. The
+incremental global route took 165 nets, and two routing passes from the guides took 43 minutes with a peak
+of 33.8 GB and left 44,577 and 11,965 violations (base 44,166 and 11,630), 1,477 of them shorts (28 on
+M6), with 1.403 m of wire. ``flow/finish.py`` streamed its GDS, and the scan shift through all 16 chains
+of its netlist passed.
+
+Sign-off of the snoop-hold revision
+-----------------------------------
+
+``signoff run signoff/l1d_store_eco.toml --out build/eco/signoff --record -j 14`` ran from commit 43df7e6
+on this ECO. The patched netlist is proved equal to the ECO's synthesis and to its RTL, all 24 gate-level
+runs pass, and so do the frozen check (``eco_cells`` 177 against 300), the bench, crossings, mutants,
+coverage, power and the scan shift of its netlist. Timing and slew are far worse than the base's:
+
+.. code-block:: text
+
+    fail setup/func/SS: -2.2887 ns, u_drain.write_pending$_SDFF_PN0_/QN to u_ownership.in_window[32]$_SDFF_PN0_/D;
+         5740 of 19825 endpoints miss, by 3025 ns in all
+    fail slew/func/SS: 845 pins over; worst _83691_/A 2.273 ns (at most 0.32)
+    fail capacitance/func/SS: 3 pins over; worst _48221_/Y 155.9 fF (at most 46.08), eco_1/Y 118.1 fF
+
+The cause is the rectification of the drain write. It moves the loads of every base net of the old signal,
+the inputs of the base's buffers and inverters among them, onto one net of the new signal. Here that net is
+``_14743_``, the output of an ``INVx1`` that had two loads, which then drives 79 pins, and its complement
+is ``eco_1``, a new ``INVx1`` with 66 loads. The base's repeater tree of the drain write is swept. A trial
+of the logic stage that keeps the base's buffers and inverters of the signal and moves only the loads of
+its first nets cut ``eco_1`` to 13 loads but left the 79 on ``_14743_``; the fix needs a driver sized for the
+load (a buffer of the new signal at each first net) and has not run. Hold (-0.2, -23.8 and -35.5 ps at SS,
+TT and FF) and IR drop (6.36%, 4.90%) are the base's. LVS counts 581 shorts, as the base, and two n-wells
+without a tap at (67.2, 25.4) um, next to the ECO's fill. DRC has markers in 12 judged rules.
+
+What the next layout takes
+--------------------------
+
+- The ECO's rectification needs a driver sized for the load at each first net of the new signal, so that
+  the base's repeaters keep their trees; then the ECO and its sign-off again.
+- Timing repair on the routed database (extraction, design-rule, setup and hold repair, incremental
+  detailed routing) as a scripted stage, in place of the second full global route.
+- The entry RAM lanes' clock taps, whose late arrival puts hold buffers on setup paths.
+- Routing beyond two passes needs a way past DRT-1231 on a routed database, or more passes in the first
+  run of the router.

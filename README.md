@@ -10,10 +10,10 @@ lane RAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run layout_eleventh (metals M3 to M7, macro outlines in black), drawn
-from its GDS by `make layout-image`: the row floorplan (DR-19), with the entry RAMs in one row along the
-north edge over the banks, and the two rows of banks 4.32 um apart (DR-20). It is not clean: three passes
-of detailed routing left 14,628 violations, 64 of them M6 shorts (runs/layout_eleventh.rst).
+The picture is the routed layout of run layout_twelfth (metals M3 to M7, macro outlines in black), drawn
+from its GDS by `flow/layout_image.py` (`make layout-image`): the row floorplan (DR-19), with the entry RAMs
+in one row along the north edge over the banks, and the two rows of banks 4.32 um apart (DR-20). It is not
+clean: two passes of detailed routing left 11,630 violations, 33 of them M6 shorts (runs/layout_twelfth.rst).
 
 ## RTL freeze
 
@@ -63,7 +63,7 @@ skew improved and setup got worse.
 | sustained store rate | 2.0 stores a cycle | 2.00 | layout_twelfth (bench) |
 | coverage | 90% of lines and branches | 100% and 100% | layout_twelfth |
 | mutants | signoff's bars | pass (one control mutant survives, 94) | layout_twelfth |
-| ECO cells | at most 300 added or moved | 183 cells added (2 flops), none moved, 73 dead gates swept (`eco_cells` = 183 by the frozen check) | runs/eco_trial.rst |
+| ECO cells | at most 300 added or moved | 177 cells added (2 flops), none moved, 68 dead gates swept (`eco_cells` = 177 by the frozen check) | layout_twelfth (ECO) |
 
 Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
 estimates.
@@ -99,7 +99,11 @@ Closed:
   four routing passes, 65 minutes of it sign-off (runs/layout_fifth.rst);
 - the snoop-hold ECO's RTL and bench patches (`eco/`): `test=snoop_hold` fails on the base RTL and passes
   with every other run on the ECO RTL (runs/eco_bench.rst), and the ECO's bench passes on the RTL of
-  4e42630.
+  4e42630;
+- the snoop-hold ECO on layout_twelfth (flow of 41d15bf, ECO script of acca832): its patched and routed
+  netlist is proved equal to the ECO's synthesis and RTL, all 24 gate-level runs, the frozen check (177
+  cells added, none moved), the bench, crossings and the scan shift through all 16 chains pass
+  (runs/layout_twelfth.rst).
 
 Open:
 
@@ -145,6 +149,12 @@ Open:
 - routing on the column floorplan, missed on three layouts (runs/floorplan_row.rst,
   runs/reroute_sixth.rst, runs/placement_density.rst, runs/layout_seventh.rst); the flow therefore puts
   the entry RAMs in one row over the array (DR-19);
+- the snoop-hold ECO's timing: its sign-off misses setup by 2.29 ns at SS (5,740 endpoints) and has 845
+  pins over the slew limit, because the rectification moves every load of the old drain write, the inputs
+  of the base's repeaters among them, onto one `INVx1` (79 pins) and one new inverter (66 pins). The
+  script needs a driver sized for the load at each first net of the signal; that fix has not run. Its
+  other misses (routing, DRC, LVS with two n-wells near the ECO's fill that reach no tap, IR drop, clocks,
+  hold) are the base's or come from the same unfinished routing;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
 - `make signoff` from a clean checkout with the ECO: not run on the row floorplan; layout_twelfth's

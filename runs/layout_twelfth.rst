@@ -221,7 +221,12 @@ Sign-off of the snoop-hold revision
 -----------------------------------
 
 ``signoff run signoff/l1d_store_eco.toml --out build/eco/signoff --record -j 14`` ran from commit 43df7e6
-on this ECO. The patched netlist is proved equal to the ECO's synthesis and to its RTL, all 24 gate-level
+on this ECO and took 36 minutes. It ended::
+
+    SIGNOFF OPEN l1d_store_eco (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks,
+    electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The routing check counted 11,585 rule markers and 1,335 shorts, and no open net. The patched netlist is proved equal to the ECO's synthesis and to its RTL, all 24 gate-level
 runs pass, and so do the frozen check (``eco_cells`` 177 against 300), the bench, crossings, mutants,
 coverage, power and the scan shift of its netlist. Timing and slew are far worse than the base's:
 

@@ -102,8 +102,9 @@ Closed:
   4e42630;
 - the snoop-hold ECO on layout_twelfth (flow of 41d15bf, ECO script of acca832): its patched and routed
   netlist is proved equal to the ECO's synthesis and RTL, all 24 gate-level runs, the frozen check (177
-  cells added, none moved), the bench, crossings and the scan shift through all 16 chains pass
-  (runs/layout_twelfth.rst).
+  cells added, none moved), the bench, crossings and the scan shift through all 16 chains pass. Its
+  sign-off ended `SIGNOFF OPEN` with 22 groups passing and the base's seven groups open; its routing check
+  counted 11,585 rule markers and 1,335 shorts (runs/layout_twelfth.rst).
 
 Open:
 

@@ -156,7 +156,7 @@ Open:
   script needs a driver sized for the load at each first net of the signal; that fix has not run. Its
   other misses (routing, DRC, LVS with two n-wells near the ECO's fill that reach no tap, IR drop, clocks,
   hold) are the base's or come from the same unfinished routing;
-- two gaps that the bench's author found and that are not mended: the Interface does not say what a
+- two gaps found while the bench's reset cases were written, not mended: the Interface does not say what a
   reset released for fewer than about three edges does (the domain can stay in reset or run one cycle),
   and the model checks `ahb_hreadyout` after a fabric reset from cycle r+5, one cycle later than the
   Interface's bound of r+4;

@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_layer
 
 # MACRO CLOCK PINS
-# The tree builder would give the macros a tree of their own, clocked well ahead of the
-# registers, so their clock pins leave the net now and join a register leaf afterwards.
+# The tree builder would clock the macros well ahead of the registers, so their clock pins leave the
+# net now and get a tree of their own once the register tree stands.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -135,102 +135,6 @@ if {[llength $delay_chain] > 0} {
   puts [format "removed %d of %d delay buffers (%.1f ps each): ungated %.1f ps, gated %.1f ps" \
     $excess [llength $delay_chain] $buffer_delay $ungated_median $gated_median]
 }
-
-# MACRO CLOCK BUFFERS
-# Each macro clock pin gets a buffer of its own beside the pin, driven from the net that feeds the nearest
-# leaf buffer of the ungated register tree. Hung on a leaf net, the pins of the entry RAMs saw the clock
-# 150 ps after their registers through long wires, and hold repair then filled their input paths.
-proc from_clock_port {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || ![string match clkbuf_leaf* [$inst getName]]} {
-    continue
-  }
-  set drives_flops 0
-  foreach iterm [[$output getNet] getITerms] {
-    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      set drives_flops 1
-      break
-    }
-  }
-  if {$drives_flops && [from_clock_port [[$inst findITerm A] getNet]]} {
-    lappend leaves $inst
-  }
-}
-puts "[llength $leaves] leaf buffers of core_clk for [llength $macro_clock_pins] macro clock pins"
-
-set macro_clock_buffer_offset [ord::microns_to_dbu 4.0]
-set macro_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-# Placement parasitics price a long clock branch well short of its routed length. A macro buffer's
-# first tap is the input net of the nearest leaf whose driver stands within macro_tap_reach of the
-# macro pin, measured along the axes; the nearest leaf of all stands in where no such leaf exists. In
-# layout_eighth, where the nearest leaf alone decided, the lanes east of lane 0 all hung on one level-3
-# net, and global routing put lanes 5 to 7 97 ps later than placement had.
-set macro_tap_reach [ord::microns_to_dbu 50.0]
-proc leaf_feed_distance {leaf x y} {
-  set driver [[[$leaf findITerm A] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 1e12
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-}
-set macro_leaf [dict create]
-set near_feeds 0
-set index 0
-foreach iterm $macro_clock_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
-  set nearest ""
-  set nearest_distance 1e12
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-    if {$distance < $best_distance && [leaf_feed_distance $leaf $x $y] <= $macro_tap_reach} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    set best $nearest
-  } else {
-    incr near_feeds
-  }
-  set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
-  dict set macro_leaf $buffer $best
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set macro_box [[$iterm getInst] getBBox]
-  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    $buffer setLocation [expr {$x - $macro_clock_buffer_offset}] $y
-  } else {
-    $buffer setLocation [expr {$x + $macro_clock_buffer_offset}] $y
-  }
-  $buffer setPlacementStatus PLACED
-  incr index
-}
-puts "macro clock buffers fed from a leaf input within reach: $near_feeds of [llength $macro_clock_pins]"
-detailed_placement
 
 # SCAN ORDER BY CLOCK LEAF
 # Chains were stitched by location before the tree, so neighbours often hang on different leaves and
@@ -366,76 +270,194 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
-# MACRO CLOCK TAPS
-# Fed from a leaf's input net, the banks saw the clock 107 to 136 ps after the fill registers that feed
-# them, and hold repair filled those paths at the macro pins. Each macro buffer moves up the tree to the
-# tap that brings its pin closest to macro_lead ahead of the registers on its leaf. Flop to macro paths
-# give up that much setup, and macro to macro paths lose nothing.
+# MACRO CLOCK TREE
+# The macros get a small tree of their own, built after the clock nets are repaired so that no repair
+# buffer lands on it. Each clock pin has a buffer beside it, the buffers in one channel share a group
+# driver, and each group driver is fed over a two-pin net from a tap buffer placed beside its tap on
+# the register tree. Taps on long nets of the tree were priced by placement well short of their routed
+# length, and in layout_twelfth entry RAM lanes 4 to 7 hung on one repair buffer 60 um away and saw the
+# clock up to 50 ps after their registers.
+set pin_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set group_driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set tap_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_clock_buffer_offset [ord::microns_to_dbu 4.0]
+set pin_buffers {}
+set index 0
+foreach iterm $macro_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $pin_buffer_master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set macro_box [[$iterm getInst] getBBox]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    $buffer setLocation [expr {$x - $macro_clock_buffer_offset}] $y
+  } else {
+    $buffer setLocation [expr {$x + $macro_clock_buffer_offset}] $y
+  }
+  $buffer setPlacementStatus PLACED
+  lappend pin_buffers $buffer
+  incr index
+}
+
+# Pin buffers in one channel between macros, within group_span of each other, form a group.
+set group_span_x [ord::microns_to_dbu 8.0]
+set group_span_y [ord::microns_to_dbu 12.0]
+set groups {}
+foreach buffer $pin_buffers {
+  lassign [$buffer getLocation] x y
+  set joined 0
+  for {set group 0} {$group < [llength $groups]} {incr group} {
+    lassign [[lindex $groups $group 0] getLocation] first_x first_y
+    if {abs($x - $first_x) <= $group_span_x && abs($y - $first_y) <= $group_span_y} {
+      lset groups $group [concat [lindex $groups $group] $buffer]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend groups [list $buffer]
+  }
+}
+
+# The register tree's nets above the leaves, from the end of its delay chain down
+proc tree_nets {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set below {}
+    set drives_registers 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend below [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[$master isBlock] || [string match SDF* [$master getName]] || [string match ICG* [$master getName]]} {
+        set drives_registers 1
+      }
+    }
+    if {!$drives_registers} {
+      lappend found $current
+      lappend pending {*}$below
+    }
+  }
+  return $found
+}
+if {$register_root eq "NULL"} {
+  error "no register tree root clkbuf_regs_0_core_clk"
+}
+set tap_candidates [tree_nets [[$register_root findITerm A] getNet]]
+puts "[llength $tap_candidates] register tree nets above the leaves as macro taps"
+
+set group_buffers {}
+set group_index 0
+foreach group $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach buffer $group {
+    lassign [$buffer getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set driver [odb::dbInst_create $block $group_driver_master macro_clock_group_$group_index]
+  set net [odb::dbNet_create $block macro_clock_group_$group_index]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach buffer $group {
+    [$buffer findITerm A] connect $net
+  }
+  $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $driver setPlacementStatus PLACED
+  set tap_buffer [odb::dbInst_create $block $tap_buffer_master macro_clock_tap_$group_index]
+  set net [odb::dbNet_create $block macro_clock_tap_$group_index]
+  $net setSigType CLOCK
+  [$tap_buffer findITerm Y] connect $net
+  [$driver findITerm A] connect $net
+  lappend group_buffers [list $tap_buffer $driver $group]
+  incr group_index
+}
+
+# Each tap buffer moves to the tree net that brings its pins closest to macro_lead ahead of the
+# median register. Macro to register paths gain that much setup, and register to macro paths keep
+# their hold without buffers at the macro pins.
 set macro_lead 25.0
-# Placement parasitics price a high tap's long branch well short of its routed length. On the row trial
-# all fifteen buffers but one climbed to one level-1 net 95 um by 117 um wide; global routing then put the
-# east banks' clock pins 141 ps later than placement had, 165 ps behind their registers, and hold at
-# the bank inputs missed by 175 ps. A tap is taken only if its driver stands within macro_tap_reach of
-# the buffer, measured along the axes.
-set retapped 0
-dict for {buffer leaf} $macro_leaf {
-  set macro_pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      set macro_pin $iterm
+set tap_tolerance 5.0                     ;# ps, within which the nearest tap wins
+proc place_tap {tap_buffer net} {
+  set input [$tap_buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $tap_buffer setLocation $x [expr {$y + [ord::microns_to_dbu $::row_height]}]
+  $tap_buffer setPlacementStatus PLACED
+}
+foreach entry $group_buffers {
+  place_tap [lindex $entry 0] [lindex $tap_candidates 0]
+}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  lassign [median_arrivals 7] ungated_median gated_median
+  set target [expr {$ungated_median - $macro_lead}]
+  set moved 0
+  foreach entry $group_buffers {
+    lassign $entry tap_buffer driver group
+    set tap_arrival [pin_arrival [[[[$tap_buffer findITerm A] getNet] getFirstOutput]]]
+    set pin_sum 0.0
+    foreach buffer $group {
+      set pin_sum [expr {$pin_sum + [pin_arrival [$buffer findITerm Y]]}]
+    }
+    set through [expr {$pin_sum / [llength $group] - $tap_arrival}]
+    set errors {}
+    foreach net $tap_candidates {
+      lappend errors [expr {abs([pin_arrival [$net getFirstOutput]] + $through - $target)}]
+    }
+    set least [tcl::mathfunc::min {*}$errors]
+    lassign [$driver getLocation] driver_x driver_y
+    set best ""
+    foreach net $tap_candidates error $errors {
+      if {$error > $least + $tap_tolerance} {
+        continue
+      }
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best ne [[$tap_buffer findITerm A] getNet]} {
+      place_tap $tap_buffer $best
+      incr moved
     }
   }
-  set register_pin ""
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      set register_pin $iterm
-      break
-    }
-  }
-  set tap [[$buffer findITerm A] getNet]
-  set tap_driver [$tap getFirstOutput]
-  set through [expr {[pin_arrival $macro_pin] - [pin_arrival $tap_driver]}]
-  set target [expr {[pin_arrival $register_pin] - $macro_lead}]
-  set best $tap
-  set best_error [expr {abs([pin_arrival $tap_driver] + $through - $target)}]
-  set net $tap
-  for {set level 0} {$level < 4} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
-      break
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-    set upper_driver [$net getFirstOutput]
-    if {$upper_driver eq "NULL"} {
-      break
-    }
-    lassign [[$upper_driver getInst] getLocation] driver_x driver_y
-    lassign [$buffer getLocation] buffer_x buffer_y
-    if {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) > $macro_tap_reach} {
-      break
-    }
-    set error [expr {abs([pin_arrival $upper_driver] + $through - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  if {$best ne $tap} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best
-    incr retapped
+  puts [format "macro taps round %d: %d moved, target %.1f ps" $round $moved $target]
+  if {$moved == 0} {
+    break
   }
 }
-puts "macro clock buffers moved up the tree: $retapped of [dict size $macro_leaf]"
-dict for {buffer leaf} $macro_leaf {
-  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-  puts "[$buffer getName] tapped from [[$driver getInst] getName]"
-}
+detailed_placement
 estimate_parasitics -placement
+lassign [median_arrivals 7] ungated_median gated_median
+foreach entry $group_buffers {
+  lassign $entry tap_buffer driver group
+  set tap [[[$tap_buffer findITerm A] getNet] getFirstOutput]
+  foreach buffer $group {
+    set pin [lindex [[[$buffer findITerm Y] getNet] getITerms] end]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        set pin $iterm
+      }
+    }
+    puts [format "%s %s/%s tapped from %s: %.1f ps, ungated median %.1f ps" [$buffer getName] \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] [[$tap getInst] getName] \
+      [pin_arrival $pin] $ungated_median]
+  }
+}
 
 # REPAIR
 # The relinked scan inputs load flops' outputs that the placement's repair never saw, and in layout_second

@@ -52,9 +52,10 @@ bench runs are those of tb/l1d_store_tb.sv, named by their plusargs.
      - A core-only reset cleared the snoop acknowledgment pipeline and the credit counter while the L2 ran
        on, so snoops went unanswered, credits were over-counted and old grants marked new entries owned.
      - high
-     - The link state survives a core-only reset (it is reset only when both resets are low). Snoops are
-       acknowledged through the reset, the generation bit drops old grants, and no request is sent until
-       the outstanding credits are back.
+     - The link state survives a core-only reset. It is reset only by a power-on reset, when both ports,
+       each sampled through a synchronizer of its own, are low at 16 consecutive ``core_clk`` edges.
+       Snoops are acknowledged through a core reset, the generation bit drops old grants, and no request
+       is sent until the outstanding credits are back.
      - link model (Murphi), bench ``test=core_reset`` (reset in mid-traffic, a snoop and a store in the
        first cycle after release) and ``test=cases`` (the model's counterexamples)
    * - DR-6
@@ -174,8 +175,8 @@ interface and the RTL as they stood, and each now has a directed case in bench `
      - A core reset clears the credit count, the generation and the snoop acknowledgments while the L2
        keeps running.
      - high
-     - None needed beyond DR-11 and DR-12. The link state takes a reset only when both resets are low, so
-       it runs through a core reset.
+     - None needed beyond DR-11 and DR-12. The link state is reset only by a power-on reset (both ports
+       sampled low at 16 consecutive ``core_clk`` edges), so it runs through a core reset.
      - bench ``test=core_reset`` and ``test=cases``, link model
    * - DR-18
      - The synchronizer's output fell between clock edges when a reset was asserted, and reached the

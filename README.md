@@ -18,10 +18,7 @@ clean: two passes of detailed routing left 11,630 violations, 33 of them M6 shor
 ## RTL freeze
 
 The RTL was frozen at commit 99e661d. From then on an RTL change needs a reason from a report, a review or a
-failing test, and coverage runs in CI. The RTL built now is that of commit 4e42630, changed for two
-faults that the bench shows failing on the frozen RTL: the link state is reset only by a power-on reset
-(the Interface, section Resets), and `ahb_hreadyout` stays high until a fabric reset reaches the registers
-(runs/layout_twelfth.rst).
+failing test, and coverage runs in CI. The RTL built now is that of commit 4e42630.
 
 | item | value |
 | --- | --- |
@@ -79,14 +76,12 @@ Closed:
   snapshot handshakes need, and `ahb_hreadyout` in a fabric reset);
 - the Murphi models of the L2 link (with replacement and two entries of one line) and of the store
   pipeline, and the two broken-L2 variants that must fail (`make model`, `make model-broken`);
-- the RTL of every unit, frozen at 99e661d and changed at 4e42630 for two faults: a core reset and a fabric
-  reset that overlapped for any time reset the L2 link's state while the L2 ran (the block hung or exceeded
-  its four credits), and `ahb_hreadyout` fell one edge before a fabric reset reached the registers;
+- the RTL of every unit, at 4e42630;
 - the bench: all twelve runs pass through `signoff run --only lock,design,bench`, among them cases of
   overlapping resets while the L2 runs (a fabric reset of one and of two fabric cycles inside a core reset,
   overlaps at either end, 15 edges of overlap, the 16-edge power-on reset) with a check in every cycle that
-  at most four requests are outstanding, and an AHB read and write in cycle s+1 of a fabric reset; each of
-  these fails on the RTL of 6de1df4; coverage 100% of lines and branches;
+  at most four requests are outstanding, and an AHB read and write in cycle s+1 of a fabric reset;
+  coverage 100% of lines and branches;
 - the project's own checks: four-state reset simulation, scan shift through all 16 chains, the reset
   structure check (which also finds raw resets combined ahead of a register and a link reset that counts
   fewer than 16 edges), the layout check, and the cycle-exact comparison against 690b5d3

@@ -406,7 +406,7 @@ for {set round 0} {$round < 3} {incr round} {
   set moved 0
   foreach entry $group_buffers {
     lassign $entry tap_buffer driver group
-    set tap_arrival [pin_arrival [[[[$tap_buffer findITerm A] getNet] getFirstOutput]]]
+    set tap_arrival [pin_arrival [[[$tap_buffer findITerm A] getNet] getFirstOutput]]
     set pin_sum 0.0
     foreach buffer $group {
       set pin_sum [expr {$pin_sum + [pin_arrival [$buffer findITerm Y]]}]

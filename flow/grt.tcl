@@ -103,6 +103,15 @@ if {![info exists ::env(FLOW_ROUTE_REPAIR)] || $::env(FLOW_ROUTE_REPAIR)} {
       file delete [file rootname $spef]_$corner.spef
     }
     puts "hold repair done at [clock format [clock seconds] -format %T]"
+
+    # DESIGN RULES AFTER THE SECOND ROUTE
+    # The second route stretches nets that no repair has seen, and layout_twelfth's sign-off counted
+    # 662 pins over the slew limit at SS (417 in layout_eleventh).
+    puts "design rule repair from [clock format [clock seconds] -format %T]"
+    repair_design
+    legalize_rerouted congestion_final.rpt
+    puts "design rule repair done at [clock format [clock seconds] -format %T]"
+    report_check_types -max_slew -max_capacitance
   }
 }
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > [stage_file grt setup.rpt]

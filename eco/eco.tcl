@@ -394,15 +394,47 @@ proc gate {master output args} {
   return $net
 }
 
+# The output of the strongest buffer on a net, where it has one, which carries the same signal and
+# drives more strongly than a flop. A buffer of an output port is left to its port.
+proc buffer_of {net} {
+  set best $net
+  set best_drive 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![string match BUF* [$master getName]]} {
+      continue
+    }
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {[llength [$output getBTerms]] == 0 && [drive [$master getName]] > $best_drive} {
+      set best $output
+      set best_drive [drive [$master getName]]
+    }
+  }
+  return $best
+}
+
+# A register's net gives way to its buffer
+proc past_register {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [is_sequential [[[$driver getInst] getMaster] getName]]} {
+    return [buffer_of $net]
+  }
+  return $net
+}
+
+proc first_net_of {value} {
+  return [past_register [lindex $::base_nets_of($value) 0]]
+}
+
 # A net of the base with the given signature, or an inverter on its complement
 proc net_of_value {value} {
   global base_nets_of mask inverter
   if {[info exists base_nets_of($value)]} {
-    return [lindex $base_nets_of($value) 0]
+    return [first_net_of $value]
   }
   set inverse [expr {~$value & $mask}]
   if {[info exists base_nets_of($inverse)]} {
-    set net [gate $inverter Y A [lindex $base_nets_of($inverse) 0]]
+    set net [gate $inverter Y A [first_net_of $inverse]]
     set base_nets_of($value) [list $net]
     return $net
   }
@@ -434,43 +466,142 @@ proc input_cone {net} {
   return $cone
 }
 
-# Every load of every net of the old signal moves to the new signal, and the loads of its
-# complement to the new complement. A load inside the new signal's own cone keeps the old one,
-# because moving it would close a loop; the check of the sinks below then finds any difference.
-proc substitute {old_value new_net} {
-  global base_nets_of mask inverter old_nets touched_nets new_cells log
-  set moved 0
-  set cone [input_cone $new_net]
-  set kept 0
-  foreach {value target} [list $old_value $new_net [expr {~$old_value & $mask}] ""] {
-    if {![info exists base_nets_of($value)]} {
-      continue
+# Drivers for moved loads, weakest first. About 3 fF of load a unit of drive keeps the slow-corner
+# slew near that of the base's own repair.
+set drive_rate 3.0
+set buffers {
+  BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L
+}
+set inverters {
+  INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx3_ASAP7_75t_L INVx4_ASAP7_75t_L INVx6_ASAP7_75t_L
+  INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L
+}
+set wire_capacitance 0.173                    ;# fF/um, the platform's signal wire
+
+proc drive {master} {
+  if {![regexp {x(\d+)f?_ASAP7} $master -> strength]} {
+    return 1
+  }
+  return $strength
+}
+
+# The weakest of the masters that takes the load, or else the strongest
+proc sized {masters load} {
+  foreach master $masters {
+    if {$load <= $::drive_rate * [drive $master]} {
+      return $master
     }
-    foreach net $base_nets_of($value) {
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getInst] in $new_cells} {
-          continue
-        }
-        if {[dict exists $cone [$iterm getInst]]} {
-          incr kept
-        } else {
-          lappend loads $iterm
-        }
+  }
+  return $master
+}
+
+proc pin_capacitance {iterm} {
+  global pin_capacitances
+  set master [[$iterm getInst] getMaster]
+  set key [$master getName]/[[$iterm getMTerm] getName]
+  if {![info exists pin_capacitances($key)]} {
+    set cell [lindex [get_lib_cells */[$master getName]] 0]
+    set pin_capacitances($key) [get_property [$cell find_liberty_port [[$iterm getMTerm] getName]] capacitance]
+  }
+  return $pin_capacitances($key)
+}
+
+# Pin capacitance of the loads and the half perimeter of their box with the driver
+proc load_capacitance {loads x y} {
+  set capacitance 0.0
+  lassign [list $x $x $y $y] left right bottom top
+  foreach iterm $loads {
+    set capacitance [expr {$capacitance + [pin_capacitance $iterm]}]
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set left [expr {min($left, $load_x)}]
+    set right [expr {max($right, $load_x)}]
+    set bottom [expr {min($bottom, $load_y)}]
+    set top [expr {max($top, $load_y)}]
+  }
+  set length [expr {double($right - $left + $top - $bottom) / [$::block getDbUnitsPerMicron]}]
+  return [expr {$capacitance + $::wire_capacitance * $length}]
+}
+
+# The loads of the old signal and of its complement move to the new signal. Only the roots of the
+# base's repeater trees are rewired, each to a driver of its own that is sized for its load and put
+# where the old driver stood. The repeaters keep their trees and follow. A buffer or inverter that
+# feeds the source counts as a root, since its tree would otherwise keep the old signal. A load inside
+# the source's own cone keeps the old signal, because moving it would close a loop. The check of the
+# sinks below then finds any difference.
+proc substitute {old_value new_value source} {
+  global base_nets_of mask old_nets touched_nets new_cells new_drivers log buffers inverters drive_rate
+  set cone [input_cone $source]
+  set complement [expr {~$old_value & $mask}]
+  set signal_nets [dict create]
+  foreach value [list $old_value $complement] {
+    if {[info exists base_nets_of($value)]} {
+      foreach net $base_nets_of($value) {
+        dict set signal_nets $net [expr {$value == $complement}]
       }
-      if {[llength $loads] == 0} {
+    }
+  }
+  set source_inverted [expr {[base_value $source] != $new_value}]
+  set source_driver [[$source getFirstOutput] getInst]
+
+  # Roots are found before any load moves.
+  set roots {}
+  dict for {net inverted} $signal_nets {
+    set inst [[$net getFirstOutput] getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![dict exists $cone $inst]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL" && [dict exists $signal_nets $input]} {
         continue
       }
-      if {$target eq ""} {
-        set target [gate $inverter Y A $new_net]
+    }
+    lappend roots $net $inverted $inst
+  }
+
+  set moved 0
+  set kept 0
+  foreach {net inverted inst} $roots {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] in $new_cells} {
+        continue
       }
-      lappend old_nets [$net getName]
-      lappend touched_nets [$net getName] [$target getName]
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $target
-        incr moved
+      if {[dict exists $cone [$iterm getInst]]} {
+        incr kept
+      } else {
+        lappend loads $iterm
       }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+
+    lassign [$inst getLocation] x y
+    set load [load_capacitance $loads $x $y]
+    set same_polarity [expr {$inverted == $source_inverted}]
+
+    # A gate made for the new signal drives a small load of its own polarity itself.
+    set source_drive [drive [[$source_driver getMaster] getName]]
+    if {$same_polarity && $source_driver in $new_cells && $load <= $drive_rate * $source_drive} {
+      set target $source
+    } else {
+      set target [gate [sized [expr {$same_polarity ? $buffers : $inverters}] $load] Y A $source]
+      set cell [[$target getFirstOutput] getInst]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    if {!$inverted} {
+      lappend new_drivers($new_value) $target
+    }
+    set target_cell [[$target getFirstOutput] getInst]
+    puts $log [format "  %s (%s) to %s (%s): %d pins, %.1f fF" [$net getName] [[$inst getMaster] getName] \
+      [$target getName] [[$target_cell getMaster] getName] [llength $loads] $load]
+
+    lappend old_nets [$net getName]
+    lappend touched_nets [$net getName] [$target getName]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
     }
   }
   if {$kept} {
@@ -502,21 +633,35 @@ if {![info exists ::env(ECO_STAGE)] || $::env(ECO_STAGE) ne "logic"} {
 # RECTIFICATION
 # The drain's write no longer depends on a snoop, and a snoop leaves the claimed head alone. Both
 # signals fan out widely (the write selects the bank data of eight macros), so the patch replaces
-# them where the base computes them, and the cone copy below only covers what is left. Their old
-# functions are formed from the registers' patterns.
+# them at the roots of their repeater trees, and the cone copy below only covers what is left. Their
+# old functions are formed from the registers' patterns.
 set write_pending [register_value u_drain.write_pending]
 set snoop_valid [register_value snoop_valid]
 set claimed_snooped [expr {$snoop_valid & [lines_equal snoop_line u_drain.claimed_line]}]
 set write_old [expr {$write_pending & ~$claimed_snooped & $mask}]
-set write_new [net_of_value $write_pending]
-puts $log "drain write: [substitute $write_old $write_new] loads moved"
+
+# The new write comes from the register through its first buffer. The kit's flops give QN only, so
+# that net carries write_pending inverted, and a driver of write_pending itself feeds the snoop masks.
+set write_source [buffer_of [[[dict get $base_flop_of u_drain.write_pending] findITerm QN] getNet]]
+puts $log "drain write: [substitute $write_old $write_pending $write_source] loads moved"
+if {[info exists new_drivers($write_pending)]} {
+  set write_new [lindex $new_drivers($write_pending) 0]
+} else {
+  set write_new [gate INVx2_ASAP7_75t_L Y A $write_source]
+}
 
 # The claim is the enable of the claimed line's clock gate. That net is taken, and put first for the
 # cone copy, since a net that only agrees with it on every pattern may still differ.
 set claim_net [[[$block findInst u_drain.u_claim_gate.u_cell] findITerm ENA] getNet]
 set claim [base_value $claim_net]
 set base_nets_of($claim) [linsert [lsearch -all -inline -not $base_nets_of($claim) $claim_net] 0 $claim_net]
+
+# The claim already sets the drain's critical paths, so the NOR2 stands at the claim's driver, and
+# the buffer that it gets below carries the long wire to the snoop masks.
 set idle [gate NOR2x1_ASAP7_75t_L Y A $claim_net B $write_new]
+set idle_cell [[$idle getFirstOutput] getInst]
+$idle_cell setLocation {*}[[[$claim_net getFirstOutput] getInst] getLocation]
+$idle_cell setPlacementStatus PLACED
 
 if {[llength [lsearch -all [dict keys $base_flop_of] {head_select\[*\]}]] != $entries} {
   error "the base does not have $entries entries"
@@ -541,7 +686,7 @@ for {set row 0} {$row < $entries} {incr row} {
   set snoop_old [expr {$snoop_valid & $valid & $line_equal & ($state_high | $grant) & $mask}]
   set not_head [net_of_value [expr {~[register_value head_select\[$row\]] & $mask}]]
   set snoop_new [gate OA21x2_ASAP7_75t_L Y A1 $not_head A2 $idle B [net_of_value $snoop_old]]
-  incr moved [substitute $snoop_old $snoop_new]
+  incr moved [substitute $snoop_old [base_value $snoop_new] $snoop_new]
 }
 puts $log "snoops of $entries entries: $moved loads moved"
 
@@ -584,11 +729,11 @@ proc base_net_for {eco_net} {
   # for core_reset_n, and the drain's write_pending took it).
   set same [$block findNet $eco_net]
   if {$same ne "NULL" && [base_value $same] == $value} {
-    set built($eco_net) $same
-    return $same
+    set built($eco_net) [past_register $same]
+    return $built($eco_net)
   }
   if {$value != 0 && $value != $mask && [info exists base_nets_of($value)]} {
-    set built($eco_net) [lindex $base_nets_of($value) 0]
+    set built($eco_net) [first_net_of $value]
     return $built($eco_net)
   }
   if {![info exists eco_driver($eco_net)]} {
@@ -605,7 +750,7 @@ proc base_net_for {eco_net} {
     error "ECO net $eco_net from $inst/$pin has no match in the base"
   }
   if {$value != 0 && $value != $mask && [info exists base_nets_of($inverse)]} {
-    set built($eco_net) [gate $inverter Y A [lindex $base_nets_of($inverse) 0]]
+    set built($eco_net) [gate $inverter Y A [first_net_of $inverse]]
     return $built($eco_net)
   }
   if {[string match BUF* $master]} {
@@ -721,7 +866,8 @@ foreach line $swept {
 
 # POSITIONS OF THE NEW CELLS
 # A new cell starts at the mean of the centres of its nets, each net taken at the mean of its placed
-# cells. Cells whose nets are all new follow in later passes.
+# cells. Cells whose nets are all new follow in later passes. The drivers of the substitution already
+# stand where the drivers that they replace stood.
 proc net_centre {net} {
   set sum_x 0
   set sum_y 0
@@ -765,7 +911,12 @@ proc cell_centre {inst} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-set unplaced $new_cells
+set unplaced {}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    lappend unplaced $inst
+  }
+}
 for {set pass 0} {$pass < 4 && [llength $unplaced] > 0} {incr pass} {
   set positions {}
   foreach inst $unplaced {
@@ -784,6 +935,133 @@ for {set pass 0} {$pass < 4 && [llength $unplaced] > 0} {incr pass} {
 if {[llength $unplaced] > 0} {
   error "[llength $unplaced] new cells have no placed neighbour"
 }
+
+# SIZES OF THE NEW GATES
+# A copied gate keeps its synthesized size, and the snoop masks share one NOR2, so each new gate is
+# made stronger where the load that it sees from its position asks for it. A load beyond twice what
+# the strongest size of the gate takes gets a buffer halfway to the centre of the loads, which also
+# splits a long wire.
+proc sizes_of {master} {
+  global db master_sizes
+  if {![regexp {^(\w+?)x\d+f?(_ASAP7_75t_\w+)$} $master -> function flavour]} {
+    return [list $master]
+  }
+  if {![info exists master_sizes($function$flavour)]} {
+    set found {}
+    foreach lib [$db getLibs] {
+      foreach candidate [$lib getMasters] {
+        if {[regexp "^${function}x(\\d+)f?$flavour\$" [$candidate getName] -> strength]} {
+          lappend found [list $strength [$candidate getName]]
+        }
+      }
+    }
+    set master_sizes($function$flavour) {}
+    foreach entry [lsort -integer -index 0 $found] {
+      lappend master_sizes($function$flavour) [lindex $entry 1]
+    }
+  }
+  return $master_sizes($function$flavour)
+}
+
+set resized 0
+set buffered 0
+foreach inst $new_cells {
+  if {[is_sequential [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend loads $pin
+      }
+    }
+    set load [load_capacitance $loads $x $y]
+    set master [[$inst getMaster] getName]
+    if {$load <= $drive_rate * [drive $master]} {
+      continue
+    }
+    set stronger [sized [sizes_of $master] $load]
+    if {[drive $stronger] > [drive $master]} {
+      $inst swapMaster [$db findMaster $stronger]
+      incr resized
+    }
+    if {$load <= 2 * $drive_rate * [drive $stronger]} {
+      continue
+    }
+
+    lassign [list $x $y] sum_x sum_y
+    foreach load_iterm $loads {
+      lassign [[$load_iterm getInst] getLocation] load_x load_y
+      incr sum_x [expr {$load_x / [llength $loads]}]
+      incr sum_y [expr {$load_y / [llength $loads]}]
+    }
+    set centre_x [expr {$sum_x / 2}]
+    set centre_y [expr {$sum_y / 2}]
+    set buffer [new_cell [sized $buffers [load_capacitance $loads $centre_x $centre_y]] eco_[incr new_index]]
+    set output [new_net]
+    foreach load_iterm $loads {
+      $load_iterm disconnect
+      $load_iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    lappend touched_nets [$net getName] [$output getName]
+    puts $log "  [$net getName] ([$inst getName] $stronger): [llength $loads] pins behind [$buffer getName] ([[$buffer getMaster] getName])"
+    incr buffered
+  }
+}
+
+# New loads on a base net take a buffer at its driver where their pins and wire come to more than
+# three units of drive, so that the base's own paths through the net see one small pin.
+set new_loads [dict create]
+foreach inst $new_cells {
+  if {[is_sequential [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [$driver getInst] ni $new_cells} {
+      dict lappend new_loads [$net getName] $iterm
+    }
+  }
+}
+set shielded 0
+dict for {name loads} $new_loads {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set load [load_capacitance $loads $x $y]
+  if {$load <= 3 * $drive_rate} {
+    continue
+  }
+  set buffer [new_cell [sized $buffers $load] eco_[incr new_index]]
+  set output [new_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend touched_nets $name [$output getName]
+  puts $log [format "  %s (%s): %d new pins, %.1f fF, behind %s (%s)" $name [[$driver getMaster] getName] \
+    [llength $loads] $load [$buffer getName] [[$buffer getMaster] getName]]
+  incr shielded
+}
+puts $log "new gates made stronger: $resized, buffered: $buffered, base nets that buffer their new loads: $shielded"
 
 # CELLS OVER MACROS
 # A cell whose neighbours lie on both sides of a macro lands on the macro, where no row is free, so it

@@ -8,6 +8,20 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
+# NET NAMES
+# A SPEF reader takes name:N for a node of instance "name", so a net that shares its name with an
+# instance loses its parasitics. The macro tree's group and tap nets did in layout_thirteenth's global
+# routing stage (STA-1652), so such nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # DATABASE AND NETLIST
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_checkpoint final

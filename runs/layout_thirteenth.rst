@@ -51,4 +51,140 @@ Clock tree
 Twelve nets of the register tree above its leaves were candidates. The taps settled in three rounds, on
 the register root's input (lane 7), its output (lanes 0 and 3 to 6) and the level-0 net (banks, lanes 1
 and 2). With placement parasitics the macro pins see the clock 545 to 579 ps after the port at SS, against
-an ungated median of 579.8 ps.
+an ungated median of 579.8 ps. After the tree stage's repair setup stood at -48.7 ps (TNS -18.7 ns;
+layout_twelfth -34.2 ps, -9.60 ns), and the testhold stage cleared 28 removal misses from ``fabric_rst_n``
+(worst -285.5 ps at SS) as before.
+
+Global route and its repairs
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - layout_twelfth
+     - layout_thirteenth
+   * - first global route: overflow (GRT), setup at SS, TNS
+     - 2,192, -256.2 ps, -433.4 ns
+     - 1,761, -304.8 ps, -325.5 ns
+   * - after design-rule and setup repair
+     - -184.7 ps, -252.3 ns
+     - -155.7 ps, -161.9 ns
+   * - hold repair: endpoints, worst, HB4xp67 added
+     - 670, -114.7 ps, 794
+     - 508, -86.5 ps, 527
+   * - after the second global route and the new design-rule repair
+     - -229.4 ps, -236.6 ns; hold -11.9 ps
+     - -160.4 ps, -10.9 ns; hold -17.5 ps
+   * - overflow of the second route (``scripts/probes/congestion_bins.py``)
+     - 2,206
+     - 1,871
+
+The design-rule repair after the second route found 41 slew violations and added 79 buffers. Its
+incremental route and legalization ran without fault. The hold repair read the global route's SPEF and
+printed 1,001 STA-1652 warnings: the macro tree's group and tap nets have the names of their driving
+instances, so the reader took their nodes for pins and dropped them. Those 18 nets were priced by
+placement in that repair. ``flow/finish.tcl`` now renames any net that shares an instance's name before
+the database, the netlist and the SPEF are written (18 nets here). The tree stage still makes the clashing
+names, so the next run of the global routing stage will print the same warnings.
+
+The routed design has 2,833 HB4xp67 cells, against 3,919 in layout_twelfth.
+
+Detailed routing and extraction
+-------------------------------
+
+Two passes took 27 minutes with 12 threads, a peak of 33.6 GB, and left 12,010 violations (layout_twelfth
+11,630), 1,529 of them shorts (43 on M6), with 1.390 m of wire. The flow's extraction gave setup -233.3 ps
+at SS (TNS -75.4 ns) and hold +11.8 ps at SS.
+
+Sign-off
+--------
+
+``signoff run signoff/l1d_store.toml --out build/signoff/full --record -j 7`` ran from commit 8598ca0 and
+took 55 minutes, with the snoop-hold ECO routing beside it for the first 45 (which ran out of memory and
+was run again alone). It ended::
+
+    SIGNOFF OPEN l1d_store (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout_eleventh
+     - layout_twelfth
+     - layout_thirteenth
+   * - setup at SS
+     - -254.9 ps, 4,056 endpoints, 152.7 ns
+     - -300.5 ps, 4,845 endpoints, 367.8 ns
+     - -233.3 ps, 2,685 endpoints, 75.6 ns
+   * - setup at TT
+     - met
+     - -30.6 ps, 2 endpoints
+     - met (+66.1 ps)
+   * - hold at SS, TT, FF
+     - -34.3, -45.7, -69.4 ps (4, 8, 21)
+     - -3.5, -26.3, -37.7 ps (1, 9, 55)
+     - met (+11.8), -3.3, -39.9 ps (0, 1, 27)
+   * - slew over the limit at SS
+     - 417 pins, 731.9 ps
+     - 662 pins, 677.5 ps, one pin over its capacitance limit
+     - 331 pins, 401.6 ps, no capacitance miss
+   * - clock-pin slew at TT
+     - 160.4 ps, 97 pins
+     - 221.1 ps, 121 pins
+     - 222.8 ps, 113 pins
+   * - port-register skew at SS
+     - 92.8 ps, 124 registers
+     - 80.8 ps, 88 registers
+     - 72.4 ps, 100 registers
+   * - IR drop, VDD and VSS
+     - 6.36%, 4.90%
+     - 6.36%, 4.90%
+     - 6.35%, 4.89%
+   * - routing check: rule markers, shorts, opens
+     - 14,326, 1,873, 0
+     - 11,286, 1,367, 0
+     - 11,712, 1,375, 0
+   * - LVS shorts, DRC rules with markers
+     - 727, 13
+     - 581, 11
+     - 615, 12
+   * - power
+     - 159.0 mW
+     - 158.6 mW
+     - 158.5 mW
+
+Equivalence, the RTL comparison, all 24 gate-level runs, crossings, mutants, coverage, power and the
+constraints checks pass. ``make check-layout`` on the final database passes 15 of 18 items, as before:
+skew 127.8 ps slow and 121.8 ps fast (layout_twelfth 164.8 and 127.1) and insertion delay 639.4 ps slow
+(668.5) miss their bounds. The reset simulation, the scan shift through all 16 chains and the reset
+structure check pass.
+
+The macro probe on this sign-off at SS finds no hold buffer on the worst setup path into any macro, and
+21 failing endpoints with hold buffers on their worst path (3.9 ns of buffer delay), against 137 (30.6 ns)
+in layout_twelfth. Lane 7's worst setup path is now -119.8 ps, from ``place_line[4]``, with no hold
+buffer on it. The worst path of the block runs from ``head_select[4]`` to ``wd_in[116]`` of bank 5
+(-233.3 ps) through 0.96 ns of logic and wire, with the bank's clock 107 ps ahead of the launching
+register. At FF every macro input meets hold, the least by 0.7 ps at bank 3.
+
+What stays open
+---------------
+
+- Setup at SS misses by 233.3 ps into the banks' write data and the entry RAMs' addresses. The logic from
+  the head select to the bank data is deep, and the macros now see the clock 80 to 110 ps ahead of the
+  head and place registers after routing, against the 25 ps that placement promised.
+- Hold at FF misses at 27 registers of load pipe 1's stage 4, by up to 39.9 ps (layout_twelfth 37.7 ps at
+  55 registers), and the two worst slew pins of the block are that branch's leaf buffer inputs (401.6 ps).
+  The stage-4 branches run level-2 nets 60 to 80 um long that routing stretches, so those registers see
+  the clock late.
+- Clock-pin slew at TT: ``u_ingest.store_lanes[12]`` hangs directly on the level-3 net
+  ``clknet_3_7_0_core_clk_regs``, which runs 80 um east and 60 um north to six leaf buffers (222.8 ps).
+  In layout_twelfth the same register hung on ``wire28389`` below that net. 113 pins exceed 60 ps
+  (layout_eleventh 97).
+- Routing: 12,010 router violations after two passes against 11,630, and with them 615 LVS shorts (581)
+  and markers in 12 DRC rules (11). The run had one routing schedule, so the difference is not a
+  measured effect of the changes.
+
+The next tree stage should move registers that hang on nets above the leaves to a leaf of their own
+branch, and buffer the stage-4 branches' long nets. Both need a new run from the tree stage.

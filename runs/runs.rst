@@ -362,6 +362,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 2,192; 2,206 after the second route
      - 11,630 after pass 1
      - 23,268 (tree)
+   * - :doc:`layout_thirteenth`
+     - 4e42630
+     - 42
+     - macro clock tree of its own, design-rule repair after the second global route, from the tree stage of layout_twelfth, two routing passes, sign-off, snoop-hold ECO
+     - 52,333
+     - -48.7 after the tree; -155.7 at global route (repaired), -160.4 after the second route; -233.3 at the flow's extraction and at sign-off
+     - -75.6 (sign-off)
+     - met at SS, -39.9 ps at FF (sign-off), 527 buffers after global route
+     - 1,761; 1,871 after the second route
+     - 12,010 after pass 1
+     - 23,174 (tree)
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

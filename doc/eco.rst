@@ -79,16 +79,23 @@ ECO net's own name comes first, and otherwise a register's or a port's own net b
 The patch is made in three steps:
 
 - **Rectification.** The base's ``drain_write`` and the 42 snoop signals fan out widely (the write alone
-  selects the bank data of eight macros), so the loads of every base net with the old function move to the
-  new one. ``drain_write`` becomes ``write_pending`` at no cost. Each snoop gets one ``OA21x2`` with the
-  head's row select and a shared ``NOR2x1`` of the claim and ``write_pending``. The claim is taken from the
-  enable pin of the claimed line's clock gate. A load that lies in the new signal's own cone, such as the
-  input of a buffer that carries the old snoop to its mask, keeps the old signal, since moving it would
-  close a loop.
+  selects the bank data of eight macros), so they are replaced where the base computes them. Only the
+  roots of each signal's repeater tree are rewired: a net of the old function whose driver is a buffer or
+  inverter of another net of the same signal keeps its driver and follows its root. Each root's loads move
+  to a driver of its own, a buffer or an inverter of the new signal sized for the load (about 3 fF a unit
+  of drive) and placed where the old driver stood. ``drain_write`` becomes ``write_pending``, taken from the
+  register through its strongest buffer, since the kit's flops give ``QN`` only. Each snoop gets one
+  ``OA21x2`` with the head's row select and a shared ``NOR2`` of the claim and ``write_pending``. The claim
+  is taken from the enable pin of the claimed line's clock gate. A load that lies in the new signal's own
+  cone, such as the input of a buffer that carries the old snoop to its mask, keeps the old signal, since
+  moving it would close a loop.
 - **Cone copy.** The sinks that still differ (the data pins of ``write_pending`` and ``snp_ack``) and the
   two new flops get copies of their fan-in cones from the ECO netlist, gate by gate, cut at every net that
   the base already has. Buffers are not copied, and an inverted match costs an inverter.
 - **Sweep.** Gates left without a load are removed back along their inputs.
+- **Sizes.** Once the new cells have positions, each new gate is made stronger where the load that it
+  sees asks for it, a load beyond twice what its strongest size takes gets a buffer halfway to the loads,
+  and a base net that gains more than 9 fF of new load gives it to a buffer at its driver.
 
 The script then simulates the patched base again and stops when any sink of the ECO netlist differs.
 

@@ -42,23 +42,6 @@ start = "build/flow/final/l1d_store.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "u_ownership.ack_later*",
-  "hold32925",
-  "load_slew31823",
-  "wire31822",
-  "place19484",
-  "place19483",
-  "place19482",
-  "place19481",
-  "place19480",
-  "place19479",
-  "place19478",
-  "place19477",
-  "place19476",
-  "place19475",
-  "place19474",
-  "place19473",
-  "place19472",
-  "place19471",
   "_54124_",
   "_54121_",
   "_54107_",

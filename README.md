@@ -10,10 +10,11 @@ lane RAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run layout_twelfth (metals M3 to M7, macro outlines in black), drawn
+The picture is the routed layout of run layout_thirteenth (metals M3 to M7, macro outlines in black), drawn
 from its GDS by `flow/layout_image.py` (`make layout-image`): the row floorplan (DR-19), with the entry RAMs
 in one row along the north edge over the banks, and the two rows of banks 4.32 um apart (DR-20). It is not
-clean: two passes of detailed routing left 11,630 violations, 33 of them M6 shorts (runs/layout_twelfth.rst).
+clean: two passes of detailed routing left 12,010 violations, 43 of them M6 shorts
+(runs/layout_thirteenth.rst).
 
 ## RTL freeze
 
@@ -31,35 +32,36 @@ failing test, and coverage runs in CI. The RTL built now is that of commit 4e426
 
 ## Targets
 
-Figures come from runs/layout_twelfth.rst, which ran the flow of commit 41d15bf (the row floorplan with a
-gap between the bank rows, M7 over the entry RAMs, the testhold stage, the kit's hold buffer and hold repair
-after global routing) on the RTL of 4e42630 with two routing passes, in a build folder of its own, and signed
-it off with signoff 1.6d from commit d6e3446. Its sign-off ended `SIGNOFF OPEN`, with 21 groups
-passing and routing, IR drop, DRC, LVS, slack, clocks and electrical open, the same groups as
-layout_eleventh's. The block is **not signed off**. Against layout_eleventh, routing, hold and the tree's
-skew improved and setup got worse.
+Figures come from runs/layout_thirteenth.rst. That run took layout_twelfth's synthesis, floorplan, grid,
+scan and placement (flow of 41d15bf, RTL of 4e42630) and ran the flow of commit f2cabc3 from the clock tree
+stage on, with two routing passes: the macros get a clock tree of their own, and design rules are repaired
+after the second global route. It was signed off with signoff 1.6d from commit 8598ca0. Its sign-off ended
+`SIGNOFF OPEN`, with 21 groups passing and routing, IR drop, DRC, LVS, slack, clocks and electrical open,
+the same groups as layout_twelfth's and layout_eleventh's. The block is **not signed off**. Against
+layout_twelfth, setup, hold at SS and TT, data slew, port-register skew and the tree's skew improved;
+routing, hold at FF and clock-pin slew did not (see the record).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -300.5 ps at SS (4,845 endpoints, 367.8 ns in all) into entry RAM lane 7's read enable behind two hold buffers; -30.6 ps at TT (2 endpoints); layout_eleventh -254.9 ps (4,056, 152.7 ns) | layout_twelfth |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -233.3 ps at SS (2,685 endpoints, 75.6 ns in all) into bank 5's write data; met at TT; layout_twelfth -300.5 ps (4,845, 367.8 ns), layout_eleventh -254.9 ps (4,056, 152.7 ns) | layout_thirteenth |
 | fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction of layout_fifth; not read again) | layout_fifth |
-| hold, also at FF | no violation | -3.5 ps at SS, -26.3 ps at TT, -37.7 ps at FF (1, 9 and 55 endpoints); layout_eleventh -34.3, -45.7 and -69.4 ps; removal met | layout_twelfth |
-| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_twelfth |
+| hold, also at FF | no violation | met at SS, -3.3 ps at TT, -39.9 ps at FF (1 and 27 endpoints, all at load pipe 1's stage 4); layout_twelfth -3.5, -26.3 and -37.7 ps (1, 9, 55); removal met | layout_thirteenth |
+| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_thirteenth |
 | size | about 50,000 cells (locked plan 50,000, bar 75,000) | 52,317 by sign-off's size check, snoop-hold revision 52,182; both pass | layout_twelfth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
-| starting utilization | 56% | 56.0%; 63.6% routed (check-layout) | `make check-layout`, layout_twelfth |
-| SLVT share | at most 25% of cells | 3.29% of cells, 2.86% of area | `make check-layout`, layout_twelfth |
-| clock-pin slew at TT | 60 ps (sign-off) | 221.1 ps, 121 of 8,735 pins over, worst at `u_ingest.store_lanes[12]` (layout_eleventh 160.4 ps, 97) | layout_twelfth |
-| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 80.8 ps, 88 of 1,507 over at SS (layout_eleventh 92.8 ps, 124) | layout_twelfth |
-| clock skew, `core_clk` | 10% of the period (plan) | 164.8 ps slow, 127.1 ps fast (final database, placement parasitics; layout_eleventh 230.4 and 170.4) | `make check-layout`, layout_twelfth |
-| insertion delay | 450 ps (plan) | 668.5 ps slow, 416.3 ps fast (final database, placement parasitics; layout_eleventh 713.4 and 473.5) | `make check-layout`, layout_twelfth |
+| starting utilization | 56% | 56.0%; 63.3% routed (check-layout) | `make check-layout`, layout_thirteenth |
+| SLVT share | at most 25% of cells | 2.93% of cells, 2.63% of area | `make check-layout`, layout_thirteenth |
+| clock-pin slew at TT | 60 ps (sign-off) | 222.8 ps, 113 of 8,735 pins over, worst at `u_ingest.store_lanes[12]` on a level-3 net (layout_twelfth 221.1 ps, 121; layout_eleventh 160.4 ps, 97) | layout_thirteenth |
+| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 72.4 ps, 100 of 1,507 over at SS (layout_twelfth 80.8 ps, 88) | layout_thirteenth |
+| clock skew, `core_clk` | 10% of the period (plan) | 127.8 ps slow, 121.8 ps fast (final database, placement parasitics; layout_twelfth 164.8 and 127.1) | `make check-layout`, layout_thirteenth |
+| insertion delay | 450 ps (plan) | 639.4 ps slow, 416.3 ps fast (final database, placement parasitics; layout_twelfth 668.5 and 416.3) | `make check-layout`, layout_thirteenth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 11,630 router violations after two passes, 33 M6 shorts (layout_eleventh 14,628 and 64 after three); routing check 11,286 rule markers and 1,367 shorts, no open net (14,326 and 1,873); 581 LVS shorts (727); DRC markers in 11 judged rules (13) | layout_twelfth |
-| static IR drop | within 3% per rail | 6.36% VDD, 4.90% VSS, at the entry RAM row, as on layout_eleventh (layout_ninth 5.46%, 4.49%) | layout_twelfth |
-| power | (none) | 158.6 mW at the workload's activity | layout_twelfth |
-| sustained store rate | 2.0 stores a cycle | 2.00 | layout_twelfth (bench) |
-| coverage | 90% of lines and branches | 100% and 100% | layout_twelfth |
-| mutants | signoff's bars | pass (one control mutant survives, 94) | layout_twelfth |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 12,010 router violations after two passes, 43 M6 shorts (layout_twelfth 11,630 and 33); routing check 11,712 rule markers and 1,375 shorts, no open net (11,286 and 1,367); 615 LVS shorts (581); DRC markers in 12 judged rules (11) | layout_thirteenth |
+| static IR drop | within 3% per rail | 6.35% VDD, 4.89% VSS, at the entry RAM row, as on layout_twelfth (layout_ninth 5.46%, 4.49%) | layout_thirteenth |
+| power | (none) | 158.5 mW at the workload's activity | layout_thirteenth |
+| sustained store rate | 2.0 stores a cycle | 2.00 | layout_thirteenth (bench) |
+| coverage | 90% of lines and branches | 100% and 100% | layout_thirteenth |
+| mutants | signoff's bars | pass (one control mutant survives, 94) | layout_thirteenth |
 | ECO cells | at most 300 added or moved | 177 cells added (2 flops), none moved, 68 dead gates swept (`eco_cells` = 177 by the frozen check) | layout_twelfth (ECO) |
 
 Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
@@ -88,8 +90,12 @@ Closed:
   (runs/compare_base.rst). Each was seen to fail on a bad input;
 - the size check against the locked plan of 50,000 cells (bar 75,000): 52,317 cells for the base and
   52,182 for the snoop-hold revision;
-- full `signoff run`s with `--record` on nine layouts, the last on layout_twelfth (runs/layout_twelfth.rst);
-  every open item of it stands in signoff/pending;
+- full `signoff run`s with `--record` on ten layouts, the last on layout_thirteenth
+  (runs/layout_thirteenth.rst); every open item of it stands in signoff/pending;
+- the macros' clock: each macro clock pin has a buffer, the buffers of one channel a group driver, and each
+  group a tap buffer beside its tap on the register tree. On layout_thirteenth no worst setup path into a
+  macro carries a hold buffer, and 21 failing endpoints have one on their worst path (137 on
+  layout_twelfth), by `scripts/probes/macro_paths.tcl` on the sign-off folder;
 - `make signoff` of the base from a clean checkout of cabff07: 4 hours 47 minutes at 14 threads with
   four routing passes, 65 minutes of it sign-off (runs/layout_fifth.rst);
 - the snoop-hold ECO's RTL and bench patches (`eco/`): `test=snoop_hold` fails on the base RTL and passes
@@ -103,33 +109,36 @@ Closed:
 
 Open:
 
-- routing on the row floorplan. layout_twelfth's global route overflowed 2,192 gcells (M6 1,580, over the
-  south row of banks in chunk 3), 2,206 after the hold repair and the second global route; two routing
-  passes left 44,166 and 11,630 violations, 33 of them M6 shorts, and sign-off's routing check counted
-  11,286 rule markers and 1,367 shorts over the west half where the logic stands. Further rows of the
-  router's schedule on the routed database (`make reroute`) stop at once on DRT-1231 at an entry RAM data
-  pin, so no pass after the second has run on this layout;
-- timing at sign-off of layout_twelfth: setup -300.5 ps at SS (4,845 endpoints, 367.8 ns) into entry RAM
-  lane 7's read enable, behind two hold buffers (164 and 197 ps) that the hold repairs put on that path
-  because the lane's clock arrives late; 662 pins over the slew limit at SS (worst 677.5 ps); hold -3.5 ps
-  at SS, -26.3 ps at TT and -37.7 ps at FF (1, 9 and 55 endpoints). No timing repair runs on the routed
-  database yet;
+- routing on the row floorplan. layout_thirteenth's global route overflowed 1,761 gcells, 1,871 after the
+  hold repair and the second global route; two routing passes left 12,010 violations, 43 of them M6
+  shorts, and sign-off's routing check counted 11,712 rule markers and 1,375 shorts over the west half
+  where the logic stands (layout_twelfth 11,286 and 1,367). Further rows of the router's schedule on the
+  routed database (`make reroute`) stop at once on DRT-1231 at an entry RAM data pin (layout_twelfth), so
+  no pass after the second runs;
+- timing at sign-off of layout_thirteenth: setup -233.3 ps at SS (2,685 endpoints, 75.6 ns) into the
+  banks' write data and the entry RAMs' addresses, through deep logic from the head and place registers,
+  with the macros' clock 80 to 110 ps ahead of those registers after routing (placement promised 25 ps);
+  331 pins over the slew limit at SS (worst 401.6 ps, at load pipe 1's stage-4 leaf buffer inputs); hold
+  -3.3 ps at TT and -39.9 ps at FF (1 and 27 endpoints), all at load pipe 1's stage-4 registers, whose
+  branch routing stretches. No timing repair runs on the routed database yet;
 - repair after global routing: the hold repair there prices changed nets by placement over the global
   route's parasitics read back from SPEF. Its legalization inside an incremental global route crashed the
   router (segmentation fault in GlobalRouter::addDirtyNet), so the flow legalizes the hold buffers alone
-  and routes the design again, which loses part of the repaired setup (layout_twelfth: -184.7 ps after
-  setup repair, -229.4 ps after the second route);
-- the entry RAM lanes' clock taps: no leaf near lanes 5 to 7 has a driver within 50 um, so they arrive
-  late and their address and enable paths need hold buffers that cost setup (above). A repeater of their
-  own near the lanes has not been tried;
+  and routes the design again (layout_thirteenth: -155.7 ps after setup repair, -160.4 ps after the second
+  route and the design-rule repair that follows it). On layout_thirteenth that SPEF read dropped the
+  nodes of the 18 macro tree nets that share a name with their driver (STA-1652); the finish stage renames
+  them, but the tree stage still makes those names;
 - hold at the store ports: their minimum input delay of 0 counts from a reference register's clock pin,
   and the 5% derates on some 570 ps of clock on both sides, with no common-path credit, ask some 60 ps of
   each store input. The input and store gates of the ingest unit hang below five delay buffers that the
   whole north half of the tree shares; clocking them earlier within the port-register skew limit has not
   been tried;
-- the clock tree against sign-off's clock-pin slew (221.1 ps against 60 at TT, 121 pins, on layout_twelfth)
-  and port-register skew (80.8 ps against 53.6 at SS, 88 registers), and the layout check's skew (164.8 ps
-  slow, 127.1 ps fast) and slow insertion delay (668.5 ps). On the row floorplan the load pipes' stage-4
+- the clock tree against sign-off's clock-pin slew (222.8 ps against 60 at TT, 113 pins, on
+  layout_thirteenth, worst at a register that hangs directly on a level-3 net 80 um from its driver) and
+  port-register skew (72.4 ps against 53.6 at SS, 100 registers), and the layout check's skew (127.8 ps
+  slow, 121.8 ps fast) and slow insertion delay (639.4 ps). Moving registers that hang on nets above the
+  leaves onto a leaf of their branch, and buffering the stage-4 branches' long nets, need a new run from
+  the tree stage. On the row floorplan the load pipes' stage-4
   branches, with 272 registers each along the array, take about 243 ps below their gates, and the tree
   builder delays every other branch by two to ten delay buffers to match them; moving the gates to their
   registers and two trims of the delay buffers did not shorten the tree by more than some 25 ps
@@ -137,11 +146,11 @@ Open:
   pin, 120 um from the tree's root, have not been tried. On the column floorplan a trial that cloned the
   entry rows' clock gates (runs/cts_split.rst) cut the hold buffers but grew setup TNS, so the flow does
   not clone them;
-- static IR drop: 6.36% on VDD at lane 5 and 4.90% on VSS at lane 4 on layout_twelfth, against 3%, with M7
+- static IR drop: 6.35% on VDD at lane 5 and 4.89% on VSS at lane 4 on layout_thirteenth, against 3%, with M7
   pairs of the entry RAMs' own every 5.4 um. The assumed bump plan's last row of VDD pads stands at y 175
   um, below the entry RAM row. A trial with the row back at y 179.28 um overflowed 11,603 gcells at global
   route (three threads, not comparable one for one);
-- DRC (markers in 11 judged rules) and LVS (581 shorts), both from the unfinished detailed routing;
+- DRC (markers in 12 judged rules) and LVS (615 shorts), both from the unfinished detailed routing;
 - routing on the column floorplan, missed on three layouts (runs/floorplan_row.rst,
   runs/reroute_sixth.rst, runs/placement_density.rst, runs/layout_seventh.rst); the flow therefore puts
   the entry RAMs in one row over the array (DR-19);
@@ -157,8 +166,9 @@ Open:
   Interface's bound of r+4;
 - one mutant survives (94, SNAP_BUSY one read earlier after the COUNT registers already hold the copy),
   which the interface allows;
-- `make signoff` from a clean checkout with the ECO: not run on the row floorplan; layout_twelfth's
-  figures come from stage targets run one after another in one build folder (runs/layout_twelfth.rst).
+- `make signoff` from a clean checkout with the ECO: not run on the row floorplan; layout_thirteenth's
+  figures come from stage targets run one after another in one build folder, from layout_twelfth's
+  placement (runs/layout_thirteenth.rst).
 
 ## Building and testing
 

@@ -117,13 +117,13 @@ the patch never touched, at the scan input of a base flop on layout_fourth (runs
 entry RAM data pin when layout_twelfth's own routed database was routed further (runs/layout_twelfth.rst).
 
 The sign-off configuration of the ECO freezes ports, pins, outline, the clock tree and the placement of the
-base. Its ``[frozen]`` exceptions are the two new flops, which join clock leaves, and the 68 base gates and
-buffers that the sweep removes on layout_twelfth, copied from the list that ``make eco`` prints.
+base. Its ``[frozen]`` exceptions are the two new flops, which join clock leaves, and the 51 base gates that
+the sweep removes on layout_thirteenth, copied from the list that ``make eco`` prints.
 
 Cell budget
 -----------
 
-The specification allows 300 cells added or moved. The netlist patch of layout_twelfth adds these cells
+The specification allows 300 cells added or moved. The netlist patch of layout_thirteenth adds these cells
 and moves none of the base:
 
 .. list-table::
@@ -135,16 +135,18 @@ and moves none of the base:
      - 2
    * - ``OA21x2`` snoop masks, one an entry
      - 42
-   * - ``NOR2x1`` of claim and ``write_pending``
+   * - ``NOR2`` of claim and ``write_pending``
      - 1
    * - gates copied from the ECO netlist (``write_pending`` and ``snp_ack`` data)
-     - 44
-   * - inverters for the complements that the base lacks
-     - 88
+     - 42
+   * - inverters, for the complements that the base lacks and the rectified roots of inverted polarity
+     - 90
+   * - buffers, for rectified roots, long loads of new gates and new loads on base nets
+     - 16
    * - total
-     - 177
+     - 193
 
-68 gates of the base lose their loads and are swept. Fill cells are counted apart. The inverters are most
+51 gates of the base lose their loads and are swept. Fill cells are counted apart. The inverters are most
 of the cost, and an ``AOI21`` on the complement of the old snoop would save most of the 42 that follow the
 snoop masks.
 

@@ -188,3 +188,61 @@ What stays open
 
 The next tree stage should move registers that hang on nets above the leaves to a leaf of their own
 branch, and buffer the stage-4 branches' long nets. Both need a new run from the tree stage.
+
+Snoop-hold ECO
+--------------
+
+The ECO's rectification was changed before it ran on this base (commit 7cc7854). It rewires only the roots
+of the drain write's and the snoops' repeater trees, each to a buffer or inverter of the new signal sized
+for its load and placed where the old driver stood, takes ``write_pending`` from the register through its
+strongest buffer, and sizes the new gates for the loads they see from their positions. A logic-stage trial
+on layout_twelfth's database took the largest fan-out of a rectified net from 79 pins on an INVx1 to 42 on
+a BUFx12f, left no slew or capacitance miss on a touched net with placement parasitics, and passed sign-off's
+``equiv`` and ``rtl`` checks with ``--only``.
+
+``make -o build/flow/final/l1d_store.odb eco NUM_THREADS=14 FLOW_DROUTE_ITERATIONS=1`` first ran beside the
+base's sign-off at 8 threads, and the kernel stopped it for memory in the second routing pass. It ran again
+alone at 14 threads:
+
+.. code-block:: text
+
+    sinks that differ before the patch: 1437
+    drain write: 12 loads moved
+    snoops of 42 entries: 85 loads moved
+    cells added by the cones: 176
+    swept: 51
+    new gates made stronger: 55, buffered: 4, base nets that buffer their new loads: 11
+    cells added: 193, removed: 51
+    sinks that differ after the patch: 0
+
+The two new flops join chain 14 on leaf ``clknet_leaf_47_core_clk_regs``. The incremental global route took
+164 nets, and two routing passes from the guides took 29 minutes with a peak of 35.7 GB and left 45,339 and
+12,374 violations (base 12,010), 1,669 of them shorts (34 on M6), with 1.397 m of wire. ``make eco-gds``
+streamed its GDS, and the scan shift through all 16 chains of its netlist passed. The ``[frozen]``
+exceptions list the 51 swept gates of this base.
+
+Sign-off of the snoop-hold revision
+-----------------------------------
+
+``signoff run signoff/l1d_store_eco.toml --out build/eco/signoff --record -j 12`` ran from commit 6cac4f1
+on this ECO, with the CI run beside it. Equivalence with the ECO's synthesis and RTL, all 24 gate-level
+runs, the frozen check (``eco_cells`` 193 against 300, the clock tree with the two new flops and the
+placement with the 51 swept gates as the only changes), the bench, crossings, mutants, coverage and power
+pass. The scan shift through all 16 chains of its netlist passed (``make eco-sim-scan``).
+
+.. code-block:: text
+
+    fail setup/func/SS: -0.27608 ns (at least 0), snoop_line[25]$_DFF_P_/QN to u_ownership.ack_later[0]$_SDFF_PN0_/D;
+         2909 of 19825 endpoints miss, by 90.79 ns in all
+    fail hold/func/FF: -0.041441 ns (at least 0), u_link_reset.both_low_q[11]$_DFF_P_/QN to u_load1.stage4_bytes[12]$_DFF_P_/SI;
+         21 of 19821 endpoints miss, by 0.208 ns in all
+    fail slew/func/SS: 349 pins over; worst clkbuf_leaf_10_u_load1.stage4_clk/A 0.4063 ns (at most 0.32)
+
+On layout_twelfth the same revision missed setup by 2.289 ns at 5,740 endpoints, with 845 slew and 3
+capacitance misses behind the drain write's single driver. Now no capacitance limit is missed, the slew
+misses are the base's stage-4 branch, and the worst path ends at the new acknowledgment flop: the script
+copies its snoop compare cone gate by gate, and the copies stand at the mean of their nets across the
+block. The clock tree is the base's, but every wire was routed again from the guides, so clock-pin slew at
+TT reads 232.9 ps at 125 pins (base 222.8 ps, 113). LVS finds 644 shorts and four n-wells near the ECO's
+fill at about (67, 25) um that reach no tap (two on layout_twelfth). DRC has markers in 12 judged rules,
+and IR drop is the base's (6.35%, 4.89%).

@@ -62,7 +62,7 @@ routing, hold at FF and clock-pin slew did not (see the record).
 | sustained store rate | 2.0 stores a cycle | 2.00 | layout_thirteenth (bench) |
 | coverage | 90% of lines and branches | 100% and 100% | layout_thirteenth |
 | mutants | signoff's bars | pass (one control mutant survives, 94) | layout_thirteenth |
-| ECO cells | at most 300 added or moved | 177 cells added (2 flops), none moved, 68 dead gates swept (`eco_cells` = 177 by the frozen check) | layout_twelfth (ECO) |
+| ECO cells | at most 300 added or moved | 193 cells added (2 flops), none moved, 51 dead gates swept (`eco_cells` = 193 by the frozen check) | layout_thirteenth (ECO) |
 
 Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
 estimates.
@@ -101,11 +101,12 @@ Closed:
 - the snoop-hold ECO's RTL and bench patches (`eco/`): `test=snoop_hold` fails on the base RTL and passes
   with every other run on the ECO RTL (runs/eco_bench.rst), and the ECO's bench passes on the RTL of
   4e42630;
-- the snoop-hold ECO on layout_twelfth (flow of 41d15bf, ECO script of acca832): its patched and routed
-  netlist is proved equal to the ECO's synthesis and RTL, all 24 gate-level runs, the frozen check (177
-  cells added, none moved), the bench, crossings and the scan shift through all 16 chains pass. Its
-  sign-off ended `SIGNOFF OPEN` with 22 groups passing and the base's seven groups open; its routing check
-  counted 11,585 rule markers and 1,335 shorts (runs/layout_twelfth.rst).
+- the snoop-hold ECO on layout_thirteenth (ECO script of 7cc7854, signed off from commit 6cac4f1): its
+  patched and routed netlist is proved equal to the ECO's synthesis and RTL, and all 24 gate-level runs,
+  the frozen check (193 cells added, none moved), the bench, crossings and the scan shift through all 16
+  chains pass. The rectification rewires the roots of the drain write's and the snoops' repeater trees to
+  drivers sized for their loads, so no touched net misses a slew or capacitance limit. Its sign-off ended
+  `SIGNOFF OPEN` with 22 groups passing and the base's seven groups open (runs/layout_thirteenth.rst).
 
 Open:
 
@@ -154,12 +155,10 @@ Open:
 - routing on the column floorplan, missed on three layouts (runs/floorplan_row.rst,
   runs/reroute_sixth.rst, runs/placement_density.rst, runs/layout_seventh.rst); the flow therefore puts
   the entry RAMs in one row over the array (DR-19);
-- the snoop-hold ECO's timing: its sign-off misses setup by 2.29 ns at SS (5,740 endpoints) and has 845
-  pins over the slew limit, because the rectification moves every load of the old drain write, the inputs
-  of the base's repeaters among them, onto one `INVx1` (79 pins) and one new inverter (66 pins). The
-  script needs a driver sized for the load at each first net of the signal; that fix has not run. Its
-  other misses (routing, DRC, LVS with two n-wells near the ECO's fill that reach no tap, IR drop, clocks,
-  hold) are the base's or come from the same unfinished routing;
+- the snoop-hold ECO's timing: setup -276.1 ps at SS (2,909 endpoints, 90.8 ns), 43 ps worse than the
+  base, at the new flop `ack_later[0]`, whose snoop compare cone the script copies gate by gate across the
+  block; its other misses (routing, DRC, LVS with four n-wells near the ECO's fill that reach no tap, IR
+  drop, clocks, hold at FF) are the base's or come from the same unfinished routing;
 - two gaps found while the bench's reset cases were written, not mended: the Interface does not say what a
   reset released for fewer than about three edges does (the domain can stay in reset or run one cycle),
   and the model checks `ahb_hreadyout` after a fabric reset from cycle r+5, one cycle later than the
@@ -195,9 +194,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` installs Debian's `rumur` wh
 
 `NUM_THREADS` (default 8) sets the flow's threads, and runs repeat exactly only at a fixed count. A stage
 runs again when the content of its inputs changes, the routing stage also when `FLOW_DROUTE_ITERATIONS` changes, and the `reroute` stage when `FLOW_REROUTE_ROWS` or `FLOW_REROUTE_DEADLINE` changes. `FLOW_ROUTE_REPAIR=0` leaves out the repair after
-global routing, `FLOW_ROUTE_HOLD=0` leaves the hold repair out of it (runs/layout_eleventh.rst), and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of 9967732, `.ci/run` (`make check`) passed in 15.2 minutes (912 s) on this machine
-with an empty `HOME` (4 passed, 0 failed), beside the snoop-hold ECO's routing, and its placement
-reproduced layout_twelfth's (WNS -0.21 ps, TNS -0.21 ps, 22,549 um2). `ECO_DROUTE_ITERATIONS` sets the
+global routing, `FLOW_ROUTE_HOLD=0` leaves the hold repair out of it (runs/layout_eleventh.rst), and `FLOW_DROUTE_ITERATIONS` sets the index of the detailed router's last pass (0 for one pass, 64 by default). From a clean clone of 6cac4f1, `.ci/run` (`make check`) passed in 17.1 minutes (1,027 s) on this machine
+with an empty `HOME` (4 passed, 0 failed), beside the snoop-hold ECO's sign-off, and its placement
+reproduced the one that layout_twelfth and layout_thirteenth share (WNS -0.21 ps, TNS -0.21 ps, 22,549 um2). `ECO_DROUTE_ITERATIONS` sets the
 ECO's routing passes apart from the base's. A target that reads a built stage, such as `check-layout` or
 `layout-image`, must be given the variables that built it, or the changed stamps run the stages again.
 

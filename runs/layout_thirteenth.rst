@@ -244,5 +244,9 @@ misses are the base's stage-4 branch, and the worst path ends at the new acknowl
 copies its snoop compare cone gate by gate, and the copies stand at the mean of their nets across the
 block. The clock tree is the base's, but every wire was routed again from the guides, so clock-pin slew at
 TT reads 232.9 ps at 125 pins (base 222.8 ps, 113). LVS finds 644 shorts and four n-wells near the ECO's
-fill at about (67, 25) um that reach no tap (two on layout_twelfth). DRC has markers in 12 judged rules,
-and IR drop is the base's (6.35%, 4.89%).
+fill at about (67, 25) um that reach no tap (two on layout_twelfth). DRC has markers in 13 judged rules,
+and IR drop is the base's (6.35%, 4.89%). The routing check counts 12,066 rule markers and 1,523 shorts,
+and no open net (base 11,712 and 1,375). The run took 56 minutes and ended::
+
+    SIGNOFF OPEN l1d_store_eco (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks,
+    electrical; not applicable: antenna, rebuilt, levels, faults, record

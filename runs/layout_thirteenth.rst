@@ -6,7 +6,7 @@ from load pipe 1's ``stage1_way[0]`` to the read enable of entry RAM lane 7 thro
 buffers of 164.3 and 196.9 ps. The tree stage hung each macro clock buffer on a net of the register tree
 within 50 um of it, and took the nearest leaf's input net where there was none. Lanes 4 to 7 and banks 2
 and 3 found none, and after the clock net repair all ten of their buffers hung on one repair buffer,
-``wire28389`` (BUFx16f, 17 loads), 60 um south of the lanes. Lane 7's clock then came 49 ps after its
+``wire28389`` (BUFx16f, 17 loads), 60 um south of the lanes. Lane 7's clock then came 46 ps after its
 registers at SS, the hold repair after global routing put the buffers on its address and enable paths, and
 the same repair buffer gave a register's clock pin 221.1 ps of slew at TT, the worst of the clocks check.
 
@@ -40,10 +40,19 @@ Changes
   global route, for the nets that the second route stretched and no repair saw (662 pins over the slew
   limit at SS in layout_twelfth's sign-off, 417 in layout_eleventh's).
 
+- ``flow/finish.tcl``: nets that share an instance's name are renamed before the database, netlist and
+  SPEF are written (see the global route below).
+
 The run started from the clock tree stage of layout_twelfth's build (synthesis, floorplan, grid, scan and
-placement unchanged, RTL of 4e42630), in a build folder of its own::
+placement unchanged, RTL of 4e42630), in a build folder of its own, with the flow of commit f2cabc3::
 
     make gds views NUM_THREADS=12 FLOW_ROUTE_REPAIR=1 FLOW_DROUTE_ITERATIONS=1
+
+The first start stopped in the tree stage on a Tcl error in the new section (an extra bracket around the
+tap arrival, fixed in f7c1310). The second was stopped after three minutes of the tree stage so that the
+global routing stage would read the design-rule repair of e8bc2ad, and the third ran through. The finish
+stage's renaming was committed during detailed routing, so that stage's content stamp was written again
+by hand afterwards.
 
 Clock tree
 ----------
@@ -246,7 +255,7 @@ block. The clock tree is the base's, but every wire was routed again from the gu
 TT reads 232.9 ps at 125 pins (base 222.8 ps, 113). LVS finds 644 shorts and four n-wells near the ECO's
 fill at about (67, 25) um that reach no tap (two on layout_twelfth). DRC has markers in 13 judged rules,
 and IR drop is the base's (6.35%, 4.89%). The routing check counts 12,066 rule markers and 1,523 shorts,
-and no open net (base 11,712 and 1,375). The run took 56 minutes and ended::
+and no open net (base 11,712 and 1,375). The run took 58 minutes and ended::
 
     SIGNOFF OPEN l1d_store_eco (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks,
     electrical; not applicable: antenna, rebuilt, levels, faults, record

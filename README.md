@@ -47,7 +47,7 @@ routing, hold at FF and clock-pin slew did not (see the record).
 | fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction of layout_fifth; not read again) | layout_fifth |
 | hold, also at FF | no violation | met at SS, -3.3 ps at TT, -39.9 ps at FF (1 and 27 endpoints, all at load pipe 1's stage 4); layout_twelfth -3.5, -26.3 and -37.7 ps (1, 9, 55); removal met | layout_thirteenth |
 | equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_thirteenth |
-| size | about 50,000 cells (locked plan 50,000, bar 75,000) | 52,317 by sign-off's size check, snoop-hold revision 52,182; both pass | layout_twelfth |
+| size | about 50,000 cells (locked plan 50,000, bar 75,000) | 52,317 by sign-off's size check, snoop-hold revision 52,182; both pass | layout_thirteenth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
 | starting utilization | 56% | 56.0%; 63.3% routed (check-layout) | `make check-layout`, layout_thirteenth |
 | SLVT share | at most 25% of cells | 2.93% of cells, 2.63% of area | `make check-layout`, layout_thirteenth |

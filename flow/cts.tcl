@@ -27,13 +27,29 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -repair_clock_nets
 
+# CLOCK NET CLEANUP (flow/clock_nets.tcl)
+# Targets at the slow corner with placement parasitics. Over 45 ps there, a register's clock pin read
+# above the clock slew limit of 60 ps at TT in layout_thirteenth's sign-off; the leaf buffers' inputs
+# read up to 401.6 ps at SS where the estimate gave 80 to 120 ps.
+source flow/clock_nets.tcl
+set clock_leaf_slew 45.0
+set clock_level_slew 80.0
+set clock_cluster_span 35.0                ;# um, width plus height
+set clock_cluster_size 12
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "registers moved onto leaves: [registers_to_leaves]"
+refresh_timing
+puts "clock nets split: [split_slow_nets $clock_leaf_slew $clock_level_slew \
+  [ord::microns_to_dbu $clock_cluster_span] $clock_cluster_size]"
+
 # REGISTER TREE DELAY
 # The tree builder delays the ungated register tree to match the gated branches with a chain of delay
 # buffers at its root. In cts_third the chain overshot, and the ungated registers saw the clock 60 ps after
 # the median gated one, which gated-to-ungated hold paths paid for. Buffers come off the end of the chain
 # until the two medians are within half a buffer.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+refresh_timing
 
 # Latest arrival of the rising core_clk edge at a pin at the slow corner, in ps
 proc pin_arrival {iterm} {
@@ -130,7 +146,7 @@ if {[llength $delay_chain] > 0} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
-  estimate_parasitics -placement
+  refresh_timing
   lassign [median_arrivals 7] ungated_median gated_median
   puts [format "removed %d of %d delay buffers (%.1f ps each): ungated %.1f ps, gated %.1f ps" \
     $excess [llength $delay_chain] $buffer_delay $ungated_median $gated_median]
@@ -257,6 +273,7 @@ puts "unloaded buffers removed: $removed"
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean arrival at the registers once the tree exists.
 set ::clock_tree_built 1
+sta::network_changed
 set_propagated_clock [all_clocks]
 puts "constraints from [clock format [clock seconds] -format %T]"
 read_constraints
@@ -364,7 +381,7 @@ foreach group $groups {
     incr sum_y $y
   }
   set driver [odb::dbInst_create $block $group_driver_master macro_clock_group_$group_index]
-  set net [odb::dbNet_create $block macro_clock_group_$group_index]
+  set net [odb::dbNet_create $block macro_clock_group_net_$group_index]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   foreach buffer $group {
@@ -373,7 +390,7 @@ foreach group $groups {
   $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
   $driver setPlacementStatus PLACED
   set tap_buffer [odb::dbInst_create $block $tap_buffer_master macro_clock_tap_$group_index]
-  set net [odb::dbNet_create $block macro_clock_tap_$group_index]
+  set net [odb::dbNet_create $block macro_clock_tap_net_$group_index]
   $net setSigType CLOCK
   [$tap_buffer findITerm Y] connect $net
   [$driver findITerm A] connect $net
@@ -400,7 +417,7 @@ foreach entry $group_buffers {
   place_tap [lindex $entry 0] [lindex $tap_candidates 0]
 }
 for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
+  refresh_timing
   lassign [median_arrivals 7] ungated_median gated_median
   set target [expr {$ungated_median - $macro_lead}]
   set moved 0
@@ -441,7 +458,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 detailed_placement
-estimate_parasitics -placement
+refresh_timing
 lassign [median_arrivals 7] ungated_median gated_median
 foreach entry $group_buffers {
   lassign $entry tap_buffer driver group
@@ -463,6 +480,7 @@ foreach entry $group_buffers {
 # The relinked scan inputs load flops' outputs that the placement's repair never saw, and in layout_second
 # they broke the slew limit by up to 1.15 ns, so the design rules are repaired again first.
 puts "repair from [clock format [clock seconds] -format %T]"
+refresh_timing
 repair_design
 repair_timing -setup -repair_tns 20 -max_iterations 300
 repair_hold $hold_margin

@@ -12,9 +12,10 @@
 # TIMING AFTER EDITS
 # Connections made through the database's own commands do not reach the timer's graph: after the split,
 # a timer left as it was read 93 clock pins over 60 ps at SS where a fresh session read none. Every
-# measurement after such edits rebuilds the graph first.
+# measurement after such edits rebuilds the graph first, keeping the constraints (the plain
+# network_changed drops the clocks).
 proc refresh_timing {} {
-  sta::network_changed
+  sta::network_changed_non_sdc
   estimate_parasitics -placement
 }
 

@@ -273,7 +273,7 @@ puts "unloaded buffers removed: $removed"
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean arrival at the registers once the tree exists.
 set ::clock_tree_built 1
-sta::network_changed
+sta::network_changed_non_sdc
 set_propagated_clock [all_clocks]
 puts "constraints from [clock format [clock seconds] -format %T]"
 read_constraints

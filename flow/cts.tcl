@@ -352,7 +352,11 @@ proc tree_nets {net} {
       }
       set master [[$iterm getInst] getMaster]
       if {[string match BUF* [$master getName]]} {
-        lappend below [[[$iterm getInst] findITerm Y] getNet]
+        # The tree builder's dummy loads are buffers that drive nothing
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend below $output
+        }
       } elseif {[$master isBlock] || [string match SDF* [$master getName]] || [string match ICG* [$master getName]]} {
         set drives_registers 1
       }

@@ -68,3 +68,40 @@ at 572.7 ps and the gated at 584.6 ps and took no buffer out. The macro taps set
 same nets as before, the pins 545 to 579 ps after the port against an ungated median of 579.4 ps. Before the
 repair, setup stood at -141.7 ps (layout_thirteenth -165.2 ps), and after it at -45.7 ps with TNS -16.0 ns
 (-48.0 ps, -18.7 ns).
+
+Global route and its repairs
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - layout_thirteenth
+     - layout_fourteenth
+   * - first global route: overflow (GRT), setup at SS, TNS
+     - 1,761, -304.8 ps, -325.5 ns
+     - 2,053, -366.6 ps, -182.3 ns
+   * - after design-rule and setup repair
+     - -155.7 ps, -161.9 ns
+     - -126.6 ps, -113.3 ns
+   * - hold repair: endpoints, worst, HB4xp67 added
+     - 508, -86.5 ps, 527
+     - 311, -86.7 ps, 13
+   * - after the second global route and the design-rule repair
+     - -160.4 ps, -10.9 ns; hold -17.5 ps
+     - -142.9 ps, -64.0 ns; hold -42.0 ps
+   * - overflow of the second route (``scripts/probes/congestion_bins.py``)
+     - 1,871
+     - 1,939
+
+The hold repair's SPEF read printed no STA-1652 warning: the macro tree's nets no longer share their
+drivers' names. The repair left one endpoint it could not mend, ``u_array.evict_row[4]`` (-34.8 ps at FF
+after it), whose capture clock runs through the split of the level-3 net ``clknet_3_7_0_core_clk_regs``
+(see the sign-off below). The routed design has 2,674 HB4xp67 cells (layout_thirteenth 2,833).
+
+Detailed routing and extraction
+-------------------------------
+
+Two passes took 24 minutes with 12 threads, a peak of 33.2 GB, and left 11,804 violations (layout_thirteenth
+12,010), 1,465 of them shorts (45 on M6), with 1.387 m of wire. The flow's extraction gave setup -138.2 ps at
+SS (TNS -146.2 ns) and hold +9.6 ps at SS.

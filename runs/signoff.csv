@@ -1,18 +1,18 @@
 name,figure,value
 l1d_store,bench_store_rate,2
-l1d_store,cell_area_um2,9997.48
+l1d_store,cell_area_um2,10006.8
 l1d_store,core_area_um2,36508.7
 l1d_store,die_area_um2,37552
 l1d_store,excepted_endpoints,1708
 l1d_store,exceptions,34
-l1d_store,hold_slack_ns,-0.039901
+l1d_store,hold_slack_ns,-0.040865
 l1d_store,max_delays_ns,13.571
 l1d_store,period_ns,1.071
-l1d_store,power_mw,158.54
-l1d_store,setup_slack_ns,-0.233253
+l1d_store,power_mw,158.627
+l1d_store,setup_slack_ns,-0.138202
 l1d_store,synth_cells,52317
 l1d_store,timed_endpoints,61316
-l1d_store,wire_length_um,1.3905e+06
+l1d_store,wire_length_um,1.38665e+06
 l1d_store_eco,bench_store_rate,2
 l1d_store_eco,cell_area_um2,10010.5
 l1d_store_eco,core_area_um2,36508.7

@@ -105,3 +105,108 @@ Detailed routing and extraction
 Two passes took 24 minutes with 12 threads, a peak of 33.2 GB, and left 11,804 violations (layout_thirteenth
 12,010), 1,465 of them shorts (45 on M6), with 1.387 m of wire. The flow's extraction gave setup -138.2 ps at
 SS (TNS -146.2 ns) and hold +9.6 ps at SS.
+
+Sign-off
+--------
+
+``signoff run signoff/l1d_store.toml --out build/signoff/full --record -j 12`` ran from commit cfbaa13 and
+took 32 minutes. It ended::
+
+    SIGNOFF OPEN l1d_store (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout_eleventh
+     - layout_twelfth
+     - layout_thirteenth
+     - layout_fourteenth
+   * - setup at SS
+     - -254.9 ps, 4,056 endpoints, 152.7 ns
+     - -300.5 ps, 4,845 endpoints, 367.8 ns
+     - -233.3 ps, 2,685 endpoints, 75.6 ns
+     - -138.2 ps, 3,998 endpoints, 146.2 ns
+   * - setup at TT
+     - met
+     - -30.6 ps, 2 endpoints
+     - met (+66.1 ps)
+     - met (+76.1 ps)
+   * - hold at SS, TT, FF
+     - -34.3, -45.7, -69.4 ps (4, 8, 21)
+     - -3.5, -26.3, -37.7 ps (1, 9, 55)
+     - met (+11.8), -3.3, -39.9 ps (0, 1, 27)
+     - met (+9.6), -20.6, -40.9 ps (0, 3, 12)
+   * - slew over the limit at SS
+     - 417 pins, 731.9 ps
+     - 662 pins, 677.5 ps, one pin over its capacitance limit
+     - 331 pins, 401.6 ps, no capacitance miss
+     - 331 pins, 512.3 ps, no capacitance miss
+   * - clock-pin slew at TT
+     - 160.4 ps, 97 pins
+     - 221.1 ps, 121 pins
+     - 222.8 ps, 113 pins
+     - 63.2 ps, 11 pins
+   * - port-register skew at SS
+     - 92.8 ps, 124 registers
+     - 80.8 ps, 88 registers
+     - 72.4 ps, 100 registers
+     - 133.4 ps, 72 registers
+   * - IR drop, VDD and VSS
+     - 6.36%, 4.90%
+     - 6.36%, 4.90%
+     - 6.35%, 4.89%
+     - 6.36%, 4.90%
+   * - routing check: rule markers, shorts, opens
+     - 14,326, 1,873, 0
+     - 11,286, 1,367, 0
+     - 11,712, 1,375, 0
+     - 11,458, 1,327, 0
+   * - LVS shorts, DRC rules with markers
+     - 727, 13
+     - 581, 11
+     - 615, 12
+     - 575, 12 (595 markers; 716 before)
+   * - power
+     - 159.0 mW
+     - 158.6 mW
+     - 158.5 mW
+     - 158.6 mW
+
+Equivalence, the RTL comparison, all 24 gate-level runs, crossings, mutants, coverage, power and the
+constraints checks pass. ``make check-layout`` on the final database passes 15 of 18 items: skew 146.2 ps
+slow and 130.2 ps fast (layout_thirteenth 127.8 and 121.8) and insertion delay 670.6 ps slow (639.4) miss
+their bounds. The reset simulation, the scan shift through all 16 chains of the routed netlist and the
+reset structure check pass.
+
+What the changes did
+--------------------
+
+- Clock-pin slew at TT fell from 222.8 ps at 113 pins to 63.2 ps at 11 (``entry_mask[1396]``), below
+  layout_eleventh's 160.4 ps at 97. No register hangs on a net above the leaves.
+- Setup at SS improved by 95 ps to -138.2 ps, the best of the row floorplan, still into bank 5's write
+  data from the head select; TNS grew to 146.2 ns at 3,998 endpoints (layout_eleventh 152.7 ns).
+- The leaf buffers of the stage-4 branches no longer head the slew list. The worst slew pins are now the
+  five loads of a placement repair buffer (BUFx2 ``place22252``, 512.3 ps at SS) and, at TT and FF,
+  ``ld0_data[0]``'s scan enable; the count at SS stays 331.
+- Routing, LVS and DRC came out a little better than layout_thirteenth's (11,458 markers, 1,327 shorts,
+  575 LVS shorts, 595 DRC markers), still short of layout_twelfth's 11,286 markers. The run had one
+  routing schedule, so the difference is not a measured effect of the changes.
+
+What it cost: the split of the level-3 net ``clknet_3_7_0_core_clk_regs``. Its driver stands at (95.4,
+143.9) um and the four cluster buffers 69 to 141 um east and north of it, near their leaf buffers, so the
+net kept its length (283 um routed, 226 um before, 106 um of it now on M7) and carries 55 fF. At FF the
+clock takes 151 ps from that net's driver to the output of ``clock_split_buffer_1``, and the registers
+below it see the clock late:
+
+- hold at FF -40.9 ps at 12 endpoints (-39.9 ps at 27) and at TT -20.6 ps at 3 (-3.3 ps at 1), worst from
+  the input ``evict_valid`` into ``u_array.evict_row[4]``; the global route's hold repair could not mend
+  that endpoint (-34.8 ps after it);
+- port-register skew at SS 133.4 ps at ``u_array.u_arbiter.evict_half`` (72.4 ps), though fewer
+  registers are over (72 against 100);
+- the layout check's skew and slow insertion delay.
+
+A split of a net that feeds buffers should start at its driver: the clusters' buffers fed from a buffer
+beside the driver, or the driver moved to the clusters' centre with its input net buffered. That needs a
+new run from the tree stage, or an ECO of the routed database on that one net.

@@ -373,6 +373,17 @@ routing, and the table says so with a dash. Cell area is the standard-cell area 
      - 1,761; 1,871 after the second route
      - 12,010 after pass 1
      - 23,174 (tree)
+   * - :doc:`layout_fourteenth`
+     - 4e42630
+     - 42
+     - registers onto leaves, slow clock nets split, the tree stage's repair in a session of its own, from the tree stage of layout_thirteenth, two routing passes, sign-off, snoop-hold ECO
+     - 52,333
+     - -45.7 after the tree; -126.6 at global route (repaired), -142.9 after the second route; -138.2 at the flow's extraction and at sign-off
+     - -146.2 (sign-off)
+     - met at SS, -40.9 ps at FF (sign-off), 13 buffers after global route
+     - 2,053; 1,939 after the second route
+     - 11,804 after pass 1
+     - 23,215 (tree)
 
 From the clock tree on, slack is judged with propagated clocks, and from routing on with the parasitics of
 the stage (global route estimate, then extraction). The clock tree run of :doc:`cts_trial` is not in the table, because its setup repair was bounded and it

@@ -14,17 +14,17 @@ l1d_store,synth_cells,52317
 l1d_store,timed_endpoints,61316
 l1d_store,wire_length_um,1.38665e+06
 l1d_store_eco,bench_store_rate,2
-l1d_store_eco,cell_area_um2,10010.5
+l1d_store_eco,cell_area_um2,10019.8
 l1d_store_eco,core_area_um2,36508.7
 l1d_store_eco,die_area_um2,37552
 l1d_store_eco,eco_cells,193
 l1d_store_eco,excepted_endpoints,1708
 l1d_store_eco,exceptions,34
-l1d_store_eco,hold_slack_ns,-0.041441
+l1d_store_eco,hold_slack_ns,-0.042804
 l1d_store_eco,max_delays_ns,13.571
 l1d_store_eco,period_ns,1.071
-l1d_store_eco,power_mw,158.58
-l1d_store_eco,setup_slack_ns,-0.276076
+l1d_store_eco,power_mw,158.668
+l1d_store_eco,setup_slack_ns,-0.264069
 l1d_store_eco,synth_cells,52182
 l1d_store_eco,timed_endpoints,61328
-l1d_store_eco,wire_length_um,1.39736e+06
+l1d_store_eco,wire_length_um,1.39393e+06

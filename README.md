@@ -10,11 +10,11 @@ lane RAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run layout_thirteenth (metals M3 to M7, macro outlines in black), drawn
+The picture is the routed layout of run layout_fourteenth (metals M3 to M7, macro outlines in black), drawn
 from its GDS by `flow/layout_image.py` (`make layout-image`): the row floorplan (DR-19), with the entry RAMs
 in one row along the north edge over the banks, and the two rows of banks 4.32 um apart (DR-20). It is not
-clean: two passes of detailed routing left 12,010 violations, 43 of them M6 shorts
-(runs/layout_thirteenth.rst).
+clean: two passes of detailed routing left 11,804 violations, 45 of them M6 shorts
+(runs/layout_fourteenth.rst).
 
 ## RTL freeze
 
@@ -32,36 +32,37 @@ failing test, and coverage runs in CI. The RTL built now is that of commit 4e426
 
 ## Targets
 
-Figures come from runs/layout_thirteenth.rst. That run took layout_twelfth's synthesis, floorplan, grid,
-scan and placement (flow of 41d15bf, RTL of 4e42630) and ran the flow of commit f2cabc3 from the clock tree
-stage on, with two routing passes: the macros get a clock tree of their own, and design rules are repaired
-after the second global route. It was signed off with signoff 1.6d from commit 8598ca0. Its sign-off ended
-`SIGNOFF OPEN`, with 21 groups passing and routing, IR drop, DRC, LVS, slack, clocks and electrical open,
-the same groups as layout_twelfth's and layout_eleventh's. The block is **not signed off**. Against
-layout_twelfth, setup, hold at SS and TT, data slew, port-register skew and the tree's skew improved;
-routing, hold at FF and clock-pin slew did not (see the record).
+Figures come from runs/layout_fourteenth.rst. That run took layout_twelfth's synthesis, floorplan, grid,
+scan and placement (flow of 41d15bf, RTL of 4e42630) and ran the flow of commit 5cbb728 from the clock tree
+stage on, with two routing passes: registers that hung on nets above the leaves move onto a leaf of their
+branch, and clock nets whose loads saw a slow slew are split into clusters with a buffer each. It was signed
+off with signoff 1.6d from commit cfbaa13. Its sign-off ended `SIGNOFF OPEN`, with 21 groups passing and
+routing, IR drop, DRC, LVS, slack, clocks and electrical open, the same groups as the three layouts before
+it. The block is **not signed off**. Against layout_thirteenth, setup at SS, clock-pin slew, routing, LVS
+and DRC improved; hold at TT and FF, port-register skew, the tree's skew and insertion delay and the worst
+data slew got worse, behind one split net of the register tree (see the record).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -233.3 ps at SS (2,685 endpoints, 75.6 ns in all) into bank 5's write data; met at TT; layout_twelfth -300.5 ps (4,845, 367.8 ns), layout_eleventh -254.9 ps (4,056, 152.7 ns) | layout_thirteenth |
+| core clock | 933 MHz (1.071 ns), SS 0.63 V 100 C, OCV | -138.2 ps at SS (3,998 endpoints, 146.2 ns in all) into bank 5's write data; met at TT; layout_thirteenth -233.3 ps (2,685, 75.6 ns), layout_eleventh -254.9 ps (4,056, 152.7 ns) | layout_fourteenth |
 | fabric clock | 400 MHz | +737.3 ps at SS (flow's extraction of layout_fifth; not read again) | layout_fifth |
-| hold, also at FF | no violation | met at SS, -3.3 ps at TT, -39.9 ps at FF (1 and 27 endpoints, all at load pipe 1's stage 4); layout_twelfth -3.5, -26.3 and -37.7 ps (1, 9, 55); removal met | layout_thirteenth |
-| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_thirteenth |
-| size | about 50,000 cells (locked plan 50,000, bar 75,000) | 52,317 by sign-off's size check, snoop-hold revision 52,182; both pass | layout_thirteenth |
+| hold, also at FF | no violation | met at SS, -20.6 ps at TT, -40.9 ps at FF (3 and 12 endpoints), worst from `evict_valid` into `u_array.evict_row[4]` below one split net of the register tree; layout_thirteenth -3.3 and -39.9 ps (1, 27), layout_twelfth -26.3 and -37.7 ps (9, 55); removal met | layout_fourteenth |
+| equivalence, gate-level bench | no difference, every run passes | equivalent to the synthesized netlist and the RTL; all gate-level runs pass | layout_fourteenth |
+| size | about 50,000 cells (locked plan 50,000, bar 75,000) | 52,317 by sign-off's size check, snoop-hold revision 52,182; both pass | layout_fourteenth |
 | outline | rectangle, 1.2:1 | core 174.474 x 209.250 um, 1.199 | `make check-layout` |
-| starting utilization | 56% | 56.0%; 63.3% routed (check-layout) | `make check-layout`, layout_thirteenth |
-| SLVT share | at most 25% of cells | 2.93% of cells, 2.63% of area | `make check-layout`, layout_thirteenth |
-| clock-pin slew at TT | 60 ps (sign-off) | 222.8 ps, 113 of 8,735 pins over, worst at `u_ingest.store_lanes[12]` on a level-3 net (layout_twelfth 221.1 ps, 121; layout_eleventh 160.4 ps, 97) | layout_thirteenth |
-| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 72.4 ps, 100 of 1,507 over at SS (layout_twelfth 80.8 ps, 88) | layout_thirteenth |
-| clock skew, `core_clk` | 10% of the period (plan) | 127.8 ps slow, 121.8 ps fast (final database, placement parasitics; layout_twelfth 164.8 and 127.1) | `make check-layout`, layout_thirteenth |
-| insertion delay | 450 ps (plan) | 639.4 ps slow, 416.3 ps fast (final database, placement parasitics; layout_twelfth 668.5 and 416.3) | `make check-layout`, layout_thirteenth |
+| starting utilization | 56% | 56.0%; 63.3% routed (check-layout) | `make check-layout`, layout_fourteenth |
+| SLVT share | at most 25% of cells | 2.77% of cells, 2.41% of area | `make check-layout`, layout_fourteenth |
+| clock-pin slew at TT | 60 ps (sign-off) | 63.2 ps, 11 of 8,735 pins over, worst at `entry_mask[1396]` (layout_thirteenth 222.8 ps, 113; layout_eleventh 160.4 ps, 97) | layout_fourteenth |
+| port registers' clock arrival | within 53.6 ps of the mean (sign-off) | up to 133.4 ps, 72 of 1,507 over at SS, worst `u_array.u_arbiter.evict_half` below the split net (layout_thirteenth 72.4 ps, 100; layout_twelfth 80.8 ps, 88) | layout_fourteenth |
+| clock skew, `core_clk` | 10% of the period (plan) | 146.2 ps slow, 130.2 ps fast (final database, placement parasitics; layout_thirteenth 127.8 and 121.8, layout_twelfth 164.8 and 127.1) | `make check-layout`, layout_fourteenth |
+| insertion delay | 450 ps (plan) | 670.6 ps slow, 425.6 ps fast (final database, placement parasitics; layout_thirteenth 639.4 and 416.3) | `make check-layout`, layout_fourteenth |
 | pin sides | west, east, north, south as planned | 1,502 ports on their edges and layers | `make check-layout` |
-| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 12,010 router violations after two passes, 43 M6 shorts (layout_twelfth 11,630 and 33); routing check 11,712 rule markers and 1,375 shorts, no open net (11,286 and 1,367); 615 LVS shorts (581); DRC markers in 12 judged rules (11) | layout_thirteenth |
-| static IR drop | within 3% per rail | 6.35% VDD, 4.89% VSS, at the entry RAM row, as on layout_twelfth (layout_ninth 5.46%, 4.49%) | layout_thirteenth |
-| power | (none) | 158.5 mW at the workload's activity | layout_thirteenth |
-| sustained store rate | 2.0 stores a cycle | 2.00 | layout_thirteenth (bench) |
-| coverage | 90% of lines and branches | 100% and 100% | layout_thirteenth |
-| mutants | signoff's bars | pass (one control mutant survives, 94) | layout_thirteenth |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7; 11,804 router violations after two passes, 45 M6 shorts (layout_thirteenth 12,010 and 43); routing check 11,458 rule markers and 1,327 shorts, no open net (11,712 and 1,375; layout_twelfth 11,286 and 1,367); 575 LVS shorts (615); DRC markers in 12 judged rules, 595 markers (716) | layout_fourteenth |
+| static IR drop | within 3% per rail | 6.36% VDD, 4.90% VSS, at the entry RAM row, as on layout_thirteenth (layout_ninth 5.46%, 4.49%) | layout_fourteenth |
+| power | (none) | 158.6 mW at the workload's activity | layout_fourteenth |
+| sustained store rate | 2.0 stores a cycle | 2.00 | layout_fourteenth (bench) |
+| coverage | 90% of lines and branches | 100% and 100% | layout_fourteenth |
+| mutants | signoff's bars | pass (one control mutant survives, 94) | layout_fourteenth |
 | ECO cells | at most 300 added or moved | 193 cells added (2 flops), none moved, 51 dead gates swept (`eco_cells` = 193 by the frozen check) | layout_thirteenth (ECO) |
 
 Every figure rests on the SRAMs' typical-only Liberty with a 10% derate, so timing and power are
